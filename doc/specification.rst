@@ -103,7 +103,8 @@ Units
      - Per-ring magnitude averages and one factor set per constellation
    * - ``ring_table``
      - axi_clk
-     - 128 entries in flip-flops with a staged, single-edge commit
+     - 128 entries in flip-flops with a staged, single-edge commit, and one
+       entry select shared by AXI reads and the fetch
    * - ``axi_slave``
      - axi_clk
      - AXI4-Lite slave, control register and readback
@@ -114,6 +115,17 @@ Units
 
 The wrappers ``sram_bank``, ``clock_gate`` (sky130 ``sdlclkp``) and
 ``reset_sync`` hold every kit cell and macro that the RTL names.
+
+The ring table has one 128-way entry select. It serves an AXI read in the
+cycle in which the slave takes the read data, and in every other cycle it
+refreshes a copy of the entry of the decoded modcod, from which the core
+fetches. A commit to that entry also loads the copy on the same edge, so the
+copy always holds the committed entry. The decoded modcod settles long
+before the fetch (the header decision comes 73 cycles after header symbol 63,
+the fetch after symbol 320), and AXI reads leave the select free at least
+every other axi_clk cycle, so the copy has caught up well before the fetch. A
+second select for the fetch alone needed another 4,000 cells and, with them,
+a lower cell density in the AXI strip (see Size and floorplan).
 
 The candidate count K is a parameter of ``soft_demapper``. It changes the
 accuracy, not the throughput, and was chosen after the first synthesis to

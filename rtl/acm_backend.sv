@@ -144,6 +144,7 @@ module acm_backend (
   logic [31:0] tw_data;
   logic        tw_done;
   logic [9:0]  table_read_addr;
+  logic        table_read_take;
   logic [31:0] table_read_data;
 
   // Readback
@@ -351,6 +352,7 @@ module acm_backend (
     .tw_data      (tw_data),
     .tw_done      (tw_done),
     .tr_addr      (table_read_addr),
+    .tr_take      (table_read_take),
     .tr_data      (table_read_data),
     .fetch_modcod (fetch_modcod),
     .fetch_word   (fetch_word),
@@ -383,6 +385,7 @@ module acm_backend (
     .tw_data         (tw_data),
     .tw_done         (tw_done),
     .tr_addr         (table_read_addr),
+    .tr_take         (table_read_take),
     .tr_data         (table_read_data),
     .hdr_min         (hdr_min),
     .frames_demapped (frames_demapped),

@@ -29,6 +29,7 @@ module axi_slave (
   output logic [31:0] tw_data,
   input  logic        tw_done,
   output logic [9:0]  tr_addr,
+  output logic        tr_take,
   input  logic [31:0] tr_data,
 
   // Control register
@@ -96,6 +97,7 @@ module axi_slave (
   assign tw_addr = {word_address[7:0], 2'b00};
   assign tw_data = write_data;
   assign tr_addr = {word_address[7:0], 2'b00};
+  assign tr_take = s_axi_arready & table_address;
 
   // Control register
   always_ff @(posedge axi_clk or negedge rst_n) begin

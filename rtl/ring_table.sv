@@ -14,6 +14,7 @@ module ring_table (
 
   // AXI read
   input  logic [9:0]  tr_addr,
+  input  logic        tr_take,
   output logic [31:0] tr_data,
 
   // Core fetch
@@ -87,18 +88,6 @@ module ring_table (
     assign entry_valid[entry] = valid;
   end
 
-  // AXI read mux
-  always_comb begin
-    tr_data = '0;
-    if (entry_valid[tr_addr[9:3]]) begin
-      if (tr_addr[2]) begin
-        tr_data = {8'h00, entry_word1[tr_addr[9:3]]};
-      end else begin
-        tr_data = {1'b1, 4'h0, entry_word0[tr_addr[9:3]]};
-      end
-    end
-  end
-
   // Register the fetched entry number
   // fetch_modcod settles long before the fetch, so it can be registered here.
   logic [6:0] fetch_entry;
@@ -107,10 +96,38 @@ module ring_table (
     fetch_entry <= fetch_modcod;
   end
 
+  // Share one entry select between AXI reads and the fetch
+  // The select serves an AXI read in the cycle that the slave takes its data,
+  // and the fetched copy below in every other cycle.
+  logic [6:0]  selected_entry;
+  logic [26:0] selected_word0;
+  logic [23:0] selected_word1;
+  logic        selected_valid;
+
+  assign selected_entry = tr_take ? tr_addr[9:3] : fetch_entry;
+  assign selected_word0 = entry_word0[selected_entry];
+  assign selected_word1 = entry_word1[selected_entry];
+  assign selected_valid = entry_valid[selected_entry];
+
+  // Format the AXI read word
+  always_comb begin
+    tr_data = '0;
+    if (selected_valid) begin
+      if (tr_addr[2]) begin
+        tr_data = {8'h00, selected_word1};
+      end else begin
+        tr_data = {1'b1, 4'h0, selected_word0};
+      end
+    end
+  end
+
   // Keep a copy of the fetched entry
   // A commit to that entry loads the copy on the same edge, so the copy
   // always equals the committed entry and the core reads it in one cycle
-  // without the 128-way select on the path.
+  // without the 128-way select on the path. In a cycle that the select serves
+  // an AXI read the copy holds, which is safe because the entry number has
+  // settled many cycles before the fetch and reads leave the select free at
+  // least every other cycle.
   logic        fetch_commit;
   logic [26:0] fetched_word0;
   logic [23:0] fetched_word1;
@@ -122,17 +139,19 @@ module ring_table (
     if (fetch_commit) begin
       fetched_word0 <= staging;
       fetched_word1 <= tw_data[23:0];
-    end else begin
-      fetched_word0 <= entry_word0[fetch_entry];
-      fetched_word1 <= entry_word1[fetch_entry];
+    end else if (!tr_take) begin
+      fetched_word0 <= selected_word0;
+      fetched_word1 <= selected_word1;
     end
   end
 
   always_ff @(posedge axi_clk or negedge rst_read_n) begin
     if (!rst_read_n) begin
       fetched_valid <= 1'b0;
-    end else begin
-      fetched_valid <= fetch_commit | entry_valid[fetch_entry];
+    end else if (fetch_commit) begin
+      fetched_valid <= 1'b1;
+    end else if (!tr_take) begin
+      fetched_valid <= selected_valid;
     end
   end
 
