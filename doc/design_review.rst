@@ -70,7 +70,7 @@ First round
      - serious
      - Gaps of at least 40 um (80 um as built) and 10 um outer clearances,
        counted as halos outside the utilization base. The rows need
-       2,179.48 um and fit inside the 46% outline of 2,361.64 um.
+       2,179.48 um and fit inside the 46% outline of 2,330.36 um.
      - The floorplan derivation in the specification with the measured
        area, and the floorplan check in CI.
    * - R7
@@ -79,9 +79,10 @@ First round
      - serious
      - The table entry is fetched in two beats over 32 bits, the results
        reach the strip over one 32-bit bus, the AXI units are fenced in the
-       strip (91 crossing nets), and the gaps are 80 um.
-     - Global route of the placed design with its congestion map. A few gap
-       tiles still overflow, which is open.
+       strip (92 crossing nets), the gaps are 80 um, and each gap's mouth in
+       the channel is kept free of cells.
+     - Global route of the placed design with its congestion map: no gap
+       tile overflows (runs/, Global route congestion).
    * - R8
      - The SRAM address pins' 0.04 ns slew limit cannot be met over the side
        pin wiring, so repair stops at the slow corner.

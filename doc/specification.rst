@@ -492,8 +492,8 @@ Size and floorplan
 The first synthesis gave 76,760 cells at K = 3 and 85,120 at K = 4, against
 an estimate of 38,000, so K = 3, the nearest, was set. The counts for every K
 and the cause of the excess are in runs/ (First synthesis and the choice of
-K). After the timing fixes and the cheaper LLR scaling, the netlist has
-75,251 cells and 14,972 registers.
+K). After the timing fixes, the cheaper LLR scaling and the shared table
+select, the netlist has 70,229 cells and 14,972 registers.
 
 Utilization is the standard-cell area (logic, scan flops, clock gates and
 taps, no fill or decap) over the core area less the macros and their halos.
@@ -508,20 +508,20 @@ W^2 / 1.5, and the flow solves for W:
    * - Quantity
      - Value
    * - standard cells with scan flops
-     - 859,427 um2
+     - 816,258 um2
    * - tap cells
-     - 35,166 um2
+     - 33,337 um2
    * - one bank row with gaps and clearances
      - 4 x 479.78 + 3 x 80 + 2 x 10 = 2,179.48 um wide
    * - macros and halos, two rows of 407.5 um plus the rows lost to the
        keep-outs
-     - 1,779,920 um2
+     - 1,779,293 um2
    * - core width at 46%
-     - 2,361.39 um
+     - 2,330.07 um
    * - core as placed, on the site and row grid
-     - 2,361.64 x 1,574.88 um, utilization 46.1%
+     - 2,330.36 x 1,553.12 um, utilization 46.2%
 
-The rows fit with 91 um to spare at each side, which holds standard cells
+The rows fit with 75 um to spare at each side, which holds standard cells
 beside the outer clearances. The gaps are 80 um rather than the planned
 40 um, because the spare width allows it and global route needs it (runs/,
 Global route congestion).
@@ -535,14 +535,14 @@ From north to south the core holds:
      - Height
      - Content
    * - AXI strip
-     - 418.50 um
+     - 279.78 um
      - ``ring_table``, ``axi_slave``, ``status_registers`` and the AXI reset,
-       fenced, sized from its 277,658 um2 of cells at 30% density
+       fenced, sized from its 237,926 um2 of cells at 40% density
    * - north bank row
      - 397.5 um
      - banks 0 to 3 in MY, R0, MY, R0, port 0 facing south
    * - channel
-     - 361.38 um
+     - 478.34 um
      - the core units from west to east, between the keep-outs
    * - south bank row
      - 397.5 um
@@ -550,8 +550,11 @@ From north to south the core holds:
        south core edge
 
 The strip's cells are the AXI units' flip-flops and every unnamed gate that
-leaves fewer nets across the north row, so 91 nets cross it, against about
-100 planned. The die is 2,381.88 x 1,596.64 um with the core 10 um inside it,
+leaves fewer nets across the north row, so 92 nets cross it, against about
+100 planned. In front of each gap a hard blockage 30 um deep keeps the
+channel's cells out of the gap's mouth, where the gap's nets turn along the
+channel edge. It lies inside the utilization base. The die is
+2,350.60 x 1,574.88 um with the core 10 um inside it,
 which leaves routing access to the south row's port 1 pins. The power grid
 has met4 and met5 straps over the whole core, joins each SRAM's met4 supply
 pins to met5, and has its supply pins on met5 at the west and east edges.

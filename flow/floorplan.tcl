@@ -203,6 +203,23 @@ foreach halo $hard_halos {
   odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
 }
 
+# Clear the gap mouths
+# Nets from the gaps turn along the channel edge at each mouth, where the
+# channel's own nets already run at capacity, so no cells stand there.
+set mouth_depth $::env(GAP_MOUTH_DEPTH)
+if {$mouth_depth > 0} {
+  foreach {first y_edge direction} [list 0 [expr {$north_y - $keepout}] -1 4 [expr {$south_top + $keepout}] 1] {
+    for {set index $first} {$index < $first + 3} {incr index} {
+      set left [microns [[[dict get $banks $index] getBBox] xMax]]
+      set right [microns [[[dict get $banks [expr {$index + 1}]] getBBox] xMin]]
+      set y_far [expr {$y_edge + $direction * $mouth_depth}]
+      lappend hard_halos [list $left [expr {min($y_edge, $y_far)}] $right [expr {max($y_edge, $y_far)}]]
+      odb::dbBlockage_create $block [dbu $left] [dbu [expr {min($y_edge, $y_far)}]] \
+        [dbu $right] [dbu [expr {max($y_edge, $y_far)}]]
+    }
+  }
+}
+
 # Fence the AXI units into the strip
 # The fence is exclusive, so that the channel logic stays out of the strip.
 set strip_region [odb::dbRegion_create $block axi_strip]

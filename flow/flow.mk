@@ -30,10 +30,13 @@ export PLACE_SITE = unithd
 export MACRO_GAP = 80
 export MACRO_CLEARANCE = 10
 export CHANNEL_KEEPOUT = 10
+# Each gap's mouth is kept clear of cells this far into the channel, because the gap's nets
+# turn along the channel edge there.
+export GAP_MOUTH_DEPTH ?= 30
 export AXI_STRIP_UNITS = u_ring_table u_axi_slave u_status_registers u_axi_reset
-# The ring table's read multiplexers need far more wire than their area
-# suggests: at 0.6 the strip overflowed on every layer and at 0.4 its centre, so it is sized at 0.3.
-export AXI_STRIP_DENSITY = 0.3
+# The ring table's entry select needs more wire than its area suggests, so
+# the strip is filled to 40%, which leaves the channel 478 um.
+export AXI_STRIP_DENSITY ?= 0.4
 export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE = 14
 export IO_PLACER_H = met3
@@ -49,7 +52,7 @@ export PLACE_DENSITY = uniform
 export ROUTABILITY_MAX_DENSITY = 0.8
 export ROUTABILITY_MAX_INFLATION = 2
 # Sites of padding on each side, by demapper stage
-export DEMAPPER_PADDING = llrs 2 distances 1
+export DEMAPPER_PADDING = llrs 2 distances 2
 
 # Global route
 export ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1

@@ -48,14 +48,63 @@ foreach net $clock_nets {
   $net clearSpecial
 }
 
-# Fail on any overflow
-set overflow 0
-if {[file exists $reports/5_grt_congestion.rpt]} {
-  set report [open $reports/5_grt_congestion.rpt]
-  set overflow [llength [regexp -all -inline {violation type} [read $report]]]
-  close $report
+# Find the gaps between the banks of each row
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
 }
-puts "grt: $overflow congested tiles"
+set dbu [$block getDbUnitsPerMicron]
+set gaps {}
+dict for {y_min banks} $rows {
+  set banks [lsort -integer -index 0 $banks]
+  for {set index 1} {$index < [llength $banks]} {incr index} {
+    lassign [lindex $banks [expr {$index - 1}]] - left_edge y_max
+    lassign [lindex $banks $index] right_edge
+    lappend gaps [list [expr {double($left_edge) / $dbu}] [expr {double($y_min) / $dbu}] \
+      [expr {double($right_edge) / $dbu}] [expr {double($y_max) / $dbu}]]
+  }
+}
+if {[llength $gaps] != 6} {
+  error "expected 6 gaps between the banks, found [llength $gaps]"
+}
+
+# Count congested tiles, and those in the gaps and their mouths
+# A tile counts for a gap when its centre lies in the gap or in the tile row
+# just beyond either end, where the gap's nets turn into the strip or channel.
+set overflow 0
+set gap_tiles 0
+set gap_tracks 0
+set tracks 0
+if {![file exists $reports/5_grt_congestion.rpt]} {
+  error "global route wrote no congestion report"
+}
+set report [open $reports/5_grt_congestion.rpt]
+set text [read $report]
+close $report
+set pattern {capacity:(\d+) usage:(\d+) congestion:-?\d+\s*\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
+set tiles [regexp -all -inline $pattern $text]
+set overflow [llength [regexp -all -inline {violation type} $text]]
+if {[llength $tiles] != 7 * $overflow} {
+  error "could not read every entry of the congestion report"
+}
+foreach {- capacity usage x1 y1 x2 y2} $tiles {
+  set x [expr {($x1 + $x2) / 2.0}]
+  set y [expr {($y1 + $y2) / 2.0}]
+  set reach [expr {$y2 - $y1}]
+  incr tracks [expr {max(0, $usage - $capacity)}]
+  foreach gap $gaps {
+    lassign $gap gx1 gy1 gx2 gy2
+    if {$x > $gx1 && $x < $gx2 && $y > $gy1 - $reach && $y < $gy2 + $reach} {
+      incr gap_tiles
+      incr gap_tracks [expr {max(0, $usage - $capacity)}]
+      break
+    }
+  }
+}
+puts "grt: $overflow congested tiles ($tracks tracks over), $gap_tiles of them in the gaps ($gap_tracks tracks over)"
 
 # Report timing on the global routes
 estimate_parasitics -global_routing

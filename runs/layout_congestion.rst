@@ -114,3 +114,97 @@ nets to meet the SDC's 0.5 ns transition limit. A run with that limit at
 global route left 4,850 tiles over (gaps 14 tiles, 28 tracks), no better.
 The buffers only split nets that are long anyway, so the limit stays at
 0.5 ns.
+
+Shared table select, denser strip and clear gap mouths
+------------------------------------------------------
+
+The strip had been sized at 30% because of the ring table's two 128-way
+selects, one for AXI reads and one for the fetch copy. AXI reads take the
+select in one cycle and never in two running, and the fetch copy only has to
+follow an entry number that settles long before the fetch, so one select now
+serves both (the specification, Units). The netlist lost 5,022 cells
+(75,251 to 70,229), the strip's cells fell from 277,658 to 237,926 um2, and
+the outline shrank to a core of 2,330.36 x 1,553.12 um.
+
+With one select the strip stayed clean at higher densities, which gives the
+channel its height back. At 40% the strip is 279.78 um (the next row-grid
+position with the north row's top edge on a routing tile boundary) and the
+channel 478.34 um, against 361.38 um before.
+
+The remaining gap overflow sat at the channel ends of the gaps, where the
+gaps' nets turn along the channel edge among the channel's own nets. A hard
+placement blockage 30 um deep in front of each gap keeps those tiles free of
+cells. Every run with it left at most 2 gap tiles over, and most none.
+
+Runs on the 70,229-cell netlist. Results move widely between nearby
+settings, because the timing-driven placer takes a different course, so each
+row is one deterministic run (the same at 3 and 4 threads), not a trend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip density
+     - Gap mouths
+     - Padding (LLR, distance stage)
+     - Placed WNS (ns)
+     - Overflow, tracks (tiles)
+     - Gap tiles (tracks)
+   * - 36%
+     - none
+     - 2, 1
+     - -0.496
+     - 2,410 (2,041)
+     - 4 (7)
+   * - 40%
+     - none
+     - 2, 1
+     - +0.276
+     - 2,802 (2,330)
+     - 2 (11)
+   * - 36%
+     - 30 um
+     - 2, 1
+     - +0.010
+     - 2,689 (2,373)
+     - 1 (1)
+   * - 40%
+     - 30 um
+     - 2, 1
+     - -0.350
+     - 4,358 (3,169)
+     - 0
+   * - 40%
+     - 30 um
+     - 3, 1
+     - -0.870
+     - 5,957 (4,047)
+     - 0
+   * - 40%
+     - 30 um
+     - 3, 2
+     - -0.910
+     - 814 (847)
+     - 0
+   * - 40%
+     - 30 um
+     - 4, 2
+     - +0.146
+     - 3,908 (3,112)
+     - 2 (4)
+   * - 40%
+     - 30 um
+     - 2, 2
+     - +0.218
+     - 1,940 (1,761)
+     - 0
+
+The last row is the flow's setting: placed WNS +0.218 ns with hold +0.37 ns,
+global route WNS -0.504 ns, no gap tile over, and 1,940 tracks over in 1,761
+tiles, against 5,438 in 4,765 before. The run with 814 tracks missed placed
+timing by 0.91 ns on the candidate stage's window start, where padding had
+stretched the wires, so it was not taken. What overflows now lies in the
+channel's south half between x 1,150 and 1,700 um and in a column above the
+south row's east gap, mostly in the LLR stage's selection gates
+(a21oi and a22oi cells of ``u_soft_demapper.g_bit``). The gap overflow count
+is now part of the global route stage's log line (grt.tcl), taken from the
+congestion report with the gaps found from the banks' positions.
