@@ -101,6 +101,17 @@ count exists yet. Area is the standard-cell area with scan flops and taps.
      - 9 tiles, 21 tracks
      - n/a
      - 894,593
+   * - shared table select, strip at 40%, gap mouths cleared
+       (:doc:`layout_congestion`)
+     - ``941495e``
+     - global route
+     - +0.218 placed, -0.504 routed
+     - 0.000, -2.10
+     - +0.37
+     - 1,940 (1,761)
+     - none
+     - n/a
+     - 849,595
 
 The pictures in runs/images are drawn from the last run's DEF by
 scripts/layout_maps.py.

@@ -19,6 +19,10 @@ control logic, and the bench must catch 26 and 14 of them.
      - ``169fd70``
      - 26 of 30
      - 19 of 20
+   * - shared ring table select
+     - ``e18f203``
+     - 26 of 30
+     - 19 of 20
 
 The first run's survivors were stuck bits in table entries that no frame
 used, an entry whose clock gate never opened, a stuck bit in the first
