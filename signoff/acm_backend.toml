@@ -56,6 +56,22 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = ["u_frame_buffer.u_bank*.u_macro/addr0*"]
 reason = "the macro's Liberty limits addr0 to 0.04 ns, which no driver meets over the side-pin wiring; the SDC holds these pins to a limit that the drivers meet"
 
+# Ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI response is OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "every access is a whole word, so the byte offset and the write strobes are ignored, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register has bits 31 to 27: table word 0 ends at bit 26, word 1 at bit 23 and CONTROL at bit 15"
+
 # Resets
 [[crossing]]
 scheme = "reset"
