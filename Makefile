@@ -17,7 +17,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/acm_backend.v
 
 include platform.mk
 include tools/tools.mk
+include tools/scan.mk
 -include flow/flow.mk
+-include flow/backend.mk
 
 .PHONY: synth equiv-synth equiv-placed check-no512
 

@@ -76,6 +76,32 @@ north pins on met2 at 1.84 um. Buses run from bit 0 in the order given.
        ``status_frame_aborted``, ``status_header_error``,
        ``status_modcod[0:6]``, ``status_frame[0:7]``
 
+Scan
+----
+
+In the shift mode (test_mode and scan_en high, both clock ports at 50 ns or
+slower, resets held inactive) each chain shifts one flip-flop per clock edge
+from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock port
+     - Flip-flops per chain
+   * - 0, 1, 3, 5
+     - axi_clk
+     - 976
+   * - 2, 4, 6
+     - axi_clk
+     - 977
+   * - 7 to 14
+     - clk
+     - 904
+   * - 15
+     - clk
+     - 905
+
 Power
 -----
 

@@ -135,7 +135,7 @@ Ports
      - out
      - 16
      -
-     - scan chain outputs, low until the chains are stitched
+     - scan chain outputs, each the last flip-flop of its chain
 
 Every output is driven by a register. Outside a strobe, ``status_snr``,
 ``status_frame``, ``status_modcod`` and ``status_header_error`` are 0, and

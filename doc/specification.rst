@@ -486,6 +486,13 @@ mixes the clock domains, chains are stitched by location from west to east,
 and none ends on a synchronizer's first stage. In test mode the reset
 synchronizers are bypassed and the clock gates are enabled by scan_en.
 
+The flop counts of the two domains set the split. Chains 0 to 6 hold the
+6,835 flip-flops on axi_clk in the AXI strip and chains 7 to 15 the 8,137 on
+clk, so the longest chain has 977 flip-flops. Each domain's flip-flops are
+cut into horizontal bands of equal count, numbered north to south like the
+scan pins, and each band is walked from west to east in 25 um columns, up
+one column and down the next. The integration notes give each chain's length.
+
 Size and floorplan
 ------------------
 

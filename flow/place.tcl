@@ -68,6 +68,9 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
   -routability_max_inflation_ratio $::env(ROUTABILITY_MAX_INFLATION) \
   -keep_resize_below_overflow 0
 
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Put a tie cell beside each tied pin
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI

@@ -291,6 +291,234 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Check the scan chains
+# Each chain runs from scan_in[i] to scan_out[i] through the flops' SCD pins
+# and any buffers that repair put on the way.
+set chain_count 16
+set scan_clocks {clk axi_clk}
+
+proc is_buffer {inst} {
+  return [regexp {__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$} [[$inst getMaster] getName]]
+}
+
+# Find the scan data pins and scan outputs that a net reaches through buffers
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Find the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {__s?dlclkp_} [[$driver getMaster] getName]]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[is_buffer $driver] || [regexp {__(inv|clkinv|bufinv)_\d+$} [[$driver getMaster] getName]]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return ""
+    }
+  }
+}
+
+# Count the scan flops and scan enables
+set scan_flops [dict create]
+set scan_enables 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL"} {
+    dict set scan_flops [$inst getName] 0
+  }
+  if {[$master findMTerm SCE] ne "NULL"} {
+    incr scan_enables
+  }
+}
+
+# Walk each chain from its input
+# A reset synchronizer's first stage must not end a chain, since its output
+# may be metastable.
+set chain_y {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    fail "scan_in\[$index\] is missing or unconnected"
+    continue
+  }
+  set net [$scan_in getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set end ""
+  set sum_y 0.0
+  set xs {}
+  while {1} {
+    set loads [scan_loads $net]
+    set from [expr {$last eq "" ? "scan_in\[$index\]" : [$last getName]}]
+    if {[llength $loads] == 0} {
+      fail "chain $index breaks after $from, $length flops from scan_in\[$index\]"
+      break
+    }
+    if {[llength $loads] > 1} {
+      fail "chain $index forks into [llength $loads] scan loads after $from"
+      break
+    }
+    lassign [lindex $loads 0] kind load
+    if {$kind eq "port"} {
+      set end [$load getName]
+      break
+    }
+    set name [$load getName]
+    if {[dict get $scan_flops $name] > 0} {
+      fail "chain $index reaches $name, which is already on a chain"
+      break
+    }
+    dict incr scan_flops $name
+    incr length
+    dict set clocks [clock_root [$load findITerm CLK]] 1
+    set box [$load getBBox]
+    lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set sum_y [expr {$sum_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    set last $load
+    set net [[$load findITerm Q] getNet]
+  }
+  if {$end eq ""} {
+    continue
+  }
+  if {$end ne "scan_out\[$index\]"} {
+    fail "chain $index ends at $end"
+  }
+  if {$length == 0} {
+    fail "chain $index holds no flops"
+    continue
+  }
+  if {[dict size $clocks] != 1 || [lindex [dict keys $clocks] 0] ni $scan_clocks} {
+    fail "chain $index runs on [join [dict keys $clocks] { and }]"
+  }
+  if {[string match {u_*reset.meta_n*} [$last getName]]} {
+    fail "chain $index ends on [$last getName], a reset synchronizer's first stage"
+  }
+
+  # Check the order west to east by the mean x of each eighth of the chain
+  # Legalization moves single flops after stitching, so single steps may go west.
+  set parts 8
+  set means {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set piece [lrange $xs [expr {$part * $length / $parts}] [expr {($part + 1) * $length / $parts - 1}]]
+    if {[llength $piece] > 0} {
+      lappend means [expr {[tcl::mathop::+ {*}$piece] / [llength $piece]}]
+    }
+  }
+  foreach west [lrange $means 0 end-1] east [lrange $means 1 end] {
+    if {$east <= $west} {
+      fail [format "chain %d runs west, from a mean x of %.1f um to %.1f um" $index $west $east]
+      break
+    }
+  }
+  set mean_y [expr {$sum_y / $length}]
+  if {$index > 0 && $mean_y > [lindex $chain_y end]} {
+    fail "chain $index lies north of chain [expr {$index - 1}], against the pin order"
+  }
+  lappend chain_y $mean_y
+  puts [format "check_floorplan: chain %2d on %-7s %4d flops, x %.1f to %.1f um, mean y %.1f um" \
+    $index [join [dict keys $clocks]] $length [lindex $xs 0] [lindex $xs end] $mean_y]
+}
+
+# Check that every scan flop is on a chain
+set off_chains 0
+dict for {name visits} $scan_flops {
+  if {$visits == 0} {
+    incr off_chains
+    if {$off_chains <= 5} {
+      fail "scan flop $name is on no chain"
+    }
+  }
+}
+if {$off_chains > 5} {
+  fail "$off_chains scan flops are on no chain"
+}
+puts "check_floorplan: [expr {[dict size $scan_flops] - $off_chains}] of [dict size $scan_flops] scan flops on chains"
+
+# Check that scan_en reaches every scan enable through buffers
+# An unbuffered scan_en would drive thousands of pins from one net.
+set enable_fanout_limit 100
+set nets [list [[$block findBTerm scan_en] getNet]]
+set depth 0
+set widest 0
+set enables 0
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+        incr enables
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set nets $next
+  incr depth
+}
+puts "check_floorplan: scan_en reaches $enables of $scan_enables scan enables, $depth levels, at most $widest loads a net"
+if {$enables != $scan_enables} {
+  fail "scan_en reaches $enables of $scan_enables scan enables"
+}
+if {$widest > $enable_fanout_limit} {
+  fail "a scan_en net drives $widest loads, more than $enable_fanout_limit"
+}
+
 # Check the routing layers
 set top [[$tech findLayer met4] getRoutingLevel]
 if {$max_layer > $top} {

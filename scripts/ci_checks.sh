@@ -35,6 +35,7 @@ step equivalence-synth make equiv-synth
 step four-state make xcheck
 step placement make place
 step floorplan make check_floorplan
+step scan-shift make scan-shift
 step no-512-placed make check-no512
 step equivalence-placed make equiv-placed
 step early make early

@@ -90,7 +90,7 @@ reason = "test mode bypasses the reset synchronizers so that the tester drives t
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [power]
 workload = "test=workload"

@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+# Scan chains of a netlist
+
+import argparse
+import re
+import sys
+
+CHAINS = 16
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$")
+STATEMENT = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+
+
+def read_netlist(path):
+    """Return the drivers of nets by scan flops and buffers, aliases, and the scan flop count."""
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+
+    drivers = {}
+    aliases = {}
+    scan_flops = 0
+    for statement in re.split(r";", text):
+        statement = statement.strip()
+        if statement.startswith("assign "):
+            left, right = statement[len("assign "):].split("=", 1)
+            aliases[left.strip()] = right.strip()
+            continue
+        match = STATEMENT.match(statement)
+        if not match or match.group(1) in ("module", "input", "output", "wire", "inout"):
+            continue
+        cell, name, body = match.groups()
+        pins = dict(CONNECTION.findall(body))
+        if "SCD" in pins:
+            scan_flops += 1
+            if "Q" in pins:
+                drivers[pins["Q"]] = ("flop", name, pins["SCD"])
+        elif BUFFER.search(cell) and "X" in pins and "A" in pins:
+            drivers[pins["X"]] = ("buffer", name, pins["A"])
+        else:
+            for pin, net in pins.items():
+                if pin in ("X", "Y", "Q", "HI", "LO", "GCLK"):
+                    drivers.setdefault(net, ("cell", f"{name} ({cell})", None))
+    return drivers, aliases, scan_flops
+
+
+def trace(output, drivers, aliases):
+    """Walk back from a scan output to the scan input that feeds it."""
+    net = output
+    length = 0
+    seen = set()
+    while True:
+        while net in aliases:
+            net = aliases[net]
+        port = re.fullmatch(r"scan_in\[(\d+)\]", net)
+        if port:
+            return int(port.group(1)), length, ""
+        if net not in drivers:
+            return None, length, f"{net} has no scan driver"
+        kind, name, source = drivers[net]
+        if kind == "cell":
+            return None, length, f"{net} is driven by {name}"
+        if name in seen:
+            return None, length, f"{name} closes a loop"
+        seen.add(name)
+        if kind == "flop":
+            length += 1
+        net = source
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist")
+    parser.add_argument("netlist")
+    parser.add_argument("table", help="hex file of chain lengths and the scan flop count")
+    args = parser.parse_args()
+
+    print(f"scan_chains: reading {args.netlist}", flush=True)
+    drivers, aliases, scan_flops = read_netlist(args.netlist)
+    print(f"scan_chains: {scan_flops} scan flops", flush=True)
+
+    # Zero marks a chain whose output is not fed from its own input
+    lengths = []
+    for index in range(CHAINS):
+        start, length, problem = trace(f"scan_out[{index}]", drivers, aliases)
+        if start == index:
+            print(f"scan_chains: chain {index:2d} has {length} flops")
+            lengths.append(length)
+        elif start is None:
+            print(f"scan_chains: chain {index:2d} is open, {problem}, {length} flops before scan_out[{index}]")
+            lengths.append(0)
+        else:
+            print(f"scan_chains: chain {index:2d} runs from scan_in[{start}], {length} flops")
+            lengths.append(0)
+    print(f"scan_chains: {sum(lengths)} flops on whole chains")
+
+    with open(args.table, "w") as handle:
+        for value in lengths + [scan_flops]:
+            handle.write(f"{value:x}\n")
+
+
+if __name__ == "__main__":
+    main()
