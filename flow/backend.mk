@@ -1,0 +1,129 @@
+# Layout flow from the clock tree to the hand-off views
+
+# Corners
+# Each corner reads the SRAM's typical view, since the macro has no other.
+export SLOW_LIB_FILES = $(CELL_LIB_SLOW) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_FAST) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(CELL_LIB_TYPICAL) $(ADDITIONAL_LIBS)
+RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export SLOW_RCX_RULES = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export TYPICAL_RCX_RULES = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+export FAST_RCX_RULES = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
+# Clock tree
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
+export CTS_MAX_SLEW = 0.25
+export CTS_MAX_SKEW = 0.15
+export CTS_NDR = root_only
+# Hold is repaired 0.1 ns past zero at the fast corner, because placed-wire
+# estimates read hold better than the extracted layout does.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Route
+export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+export ANTENNA_RATIO_MARGIN = 30
+export DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 \
+  sky130_fd_sc_hd__fill_1
+# A detailed route that has not closed within an hour is stopped and kept.
+export DETAILED_ROUTE_TIME_LIMIT ?= 3600
+export THREADS
+
+# GDS
+CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
+MACRO_GDS := $(SRAM_DIR)/gds/$(BANK_MACRO).gds
+LAYER_MAP := $(PLATFORM_DIR)/sky130hd.lyt
+PYTHON_EXE ?= python3
+
+.PHONY: cts route finish gds views
+
+cts: $(PNR_DIR)/6_cts.odb
+route: $(PNR_DIR)/7_route.odb
+finish: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/backend_common.tcl $(PNR_DIR)/4_place.odb
+	$(call pnr_stage,6_cts,cts)
+
+$(PNR_DIR)/7_route.odb: flow/route.tcl flow/backend_common.tcl $(PNR_DIR)/6_cts.odb
+	$(call pnr_stage,7_route,route)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: flow/finish.tcl flow/backend_common.tcl \
+  $(PNR_DIR)/7_route.odb
+	$(call pnr_stage,8_finish,finish)
+
+# Merge the cells' and banks' layouts into the routed design
+$(PNR_DIR)/final.gds: scripts/merge_gds.py $(PNR_DIR)/final.def
+	@mkdir -p $(LOG_DIR)
+	@echo "layout: GDS"
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --lyt $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --out $@ \
+	  2>&1 | tee $(LOG_DIR)/9_gds.log
+
+# Hand-off views
+VIEW_DIR := $(PNR_DIR)/views
+export VIEW_DIR
+VIEW_LIBS_slow := $(SLOW_LIB_FILES)
+VIEW_LIBS_typical := $(TYPICAL_LIB_FILES)
+VIEW_LIBS_fast := $(FAST_LIB_FILES)
+VIEW_RCX_slow := $(SLOW_RCX_RULES)
+VIEW_RCX_typical := $(TYPICAL_RCX_RULES)
+VIEW_RCX_fast := $(FAST_RCX_RULES)
+MODEL_SDC := $(VIEW_DIR)/model/acm_backend_func.sdc
+
+VIEWS := $(VIEW_DIR)/acm_backend.gds $(VIEW_DIR)/acm_backend.lef $(VIEW_DIR)/acm_backend.v \
+  $(foreach corner,slow typical fast,$(VIEW_DIR)/acm_backend_$(corner).lib $(VIEW_DIR)/acm_backend_$(corner).spef) \
+  $(VIEW_DIR)/acm_backend_func.sdc $(VIEW_DIR)/acm_backend_shift.sdc
+
+views: $(VIEWS)
+
+$(VIEW_DIR)/acm_backend.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/acm_backend.v: $(PNR_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/acm_backend.lef: flow/view_abstract.tcl $(PNR_DIR)/final.odb
+	@mkdir -p $(@D) $(LOG_DIR)
+	@echo "layout: LEF abstract"
+	bash -o pipefail -c '$(PNR) flow/view_abstract.tcl 2>&1 | tee $(LOG_DIR)/10_view_lef.log'
+
+# Functional constraints without port drivers, for the timing models
+$(MODEL_SDC): $(FUNC_SDC) $(COMMON_SDC)
+	@mkdir -p $(@D)
+	cp $(FUNC_SDC) $@
+	sed '/^set_driving_cell/d' $(COMMON_SDC) > $(@D)/$(notdir $(COMMON_SDC))
+
+# One session for each corner
+$(VIEW_DIR)/acm_backend_%.lib $(VIEW_DIR)/acm_backend_%.spef: flow/view_timing.tcl $(PNR_DIR)/final.odb $(MODEL_SDC)
+	@mkdir -p $(@D) $(LOG_DIR)
+	@echo "layout: $* timing view"
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_RCX_RULES=$(VIEW_RCX_$*) MODEL_SDC=$(MODEL_SDC) \
+	  bash -o pipefail -c '$(PNR) flow/view_timing.tcl 2>&1 | tee $(LOG_DIR)/10_view_$*.log'
+
+# One session for each mode
+$(VIEW_DIR)/acm_backend_%.sdc: flow/view_sdc.tcl $(PNR_DIR)/final.odb constraints/acm_backend_%.sdc $(COMMON_SDC)
+	@mkdir -p $(@D) $(LOG_DIR)
+	@echo "layout: $* constraints"
+	VIEW_MODE=$* bash -o pipefail -c '$(PNR) flow/view_sdc.tcl 2>&1 | tee $(LOG_DIR)/10_view_$*_sdc.log'
+
+# Sign-off
+# Every result is made again from the committed files, then the sign-off
+# command and the project's own checks run. Each runs even if one before it
+# failed, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/full
+
+.PHONY: signoff
+signoff:
+	$(MAKE) -B $(PNR_DIR)/final.gds
+	status=0; \
+	for step in "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)" \
+	    "$(MAKE) scan-shift" "$(MAKE) xcheck-netlist" "$(MAKE) check_floorplan"; do \
+	  echo "signoff: $$step"; \
+	  if ! $$step; then echo "signoff: FAILED $$step"; status=1; fi; \
+	done; \
+	exit $$status

@@ -1,0 +1,185 @@
+# Clock tree
+
+source [file join [file dirname [info script]] backend_common.tcl]
+load_stage $::env(RESULTS_DIR)/4_place.odb 0
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+file delete $reports/6_cts.rpt
+
+# Find the north bank row and its gaps
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks [list [[$inst getBBox] yMin] [[$inst getBBox] xMin] $inst]
+  }
+}
+set north_y [lindex [lsort -integer -index 0 $banks] end 0]
+set north_banks {}
+foreach bank [lsort -integer -index 1 $banks] {
+  if {[lindex $bank 0] == $north_y} {
+    lappend north_banks [lindex $bank 2]
+  }
+}
+set north_bottom [[[lindex $north_banks 0] getBBox] yMin]
+set north_top [[[lindex $north_banks 0] getBBox] yMax]
+set gaps {}
+foreach west [lrange $north_banks 0 end-1] east [lrange $north_banks 1 end] {
+  lappend gaps [list [[$west getBBox] xMax] [[$east getBBox] xMin]]
+}
+
+# Open the AXI strip
+# The strip's fence has placed its cells, and new cells would join no group.
+# With the fence standing, the tree builder put its 1,500 strip buffers in
+# the gaps, whose mouths then needed 20 times their tracks.
+set strip_group [$block findGroup axi_strip]
+foreach inst [$strip_group getInsts] {
+  $strip_group removeInst $inst
+}
+odb::dbGroup_destroy $strip_group
+odb::dbRegion_destroy [$block findRegion axi_strip]
+
+# Build the trees
+# Both trees start at the north pins. clk's tree drops into the channel
+# through the north row's middle gap, and axi_clk's stays in the strip with
+# its registers. The slew aim at the slow corner keeps the clock pins' edges
+# under 150 ps at the typical one.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+puts "cts: clock_tree_synthesis"
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR)
+report_cts -out_file $reports/6_cts_tree.rpt
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+report_corner_slack "cts: tree built" $reports/6_cts.rpt
+
+# Report where clk's tree crosses the north row
+# The tree's cells in the row's band are counted by the gap that holds them,
+# and any net of the tree that spans the row with no cell in it is listed.
+proc place_in_row {x} {
+  set index 0
+  foreach gap $::gaps {
+    lassign $gap west east
+    if {$x >= $west && $x <= $east} {
+      return "gap $index"
+    }
+    incr index
+  }
+  return "outer column"
+}
+
+set tree_nets [list [[$block findBTerm clk] getNet]]
+set places [dict create]
+set report [open $reports/6_cts.rpt a]
+for {set next 0} {$next < [llength $tree_nets]} {incr next} {
+  set net [lindex $tree_nets $next]
+  set above [llength [$net getBTerms]]
+  set below 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$y > $north_top} {
+      incr above
+    } elseif {$y < $north_bottom} {
+      incr below
+    }
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match *clkbuf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend tree_nets [[$inst findITerm X] getNet]
+    if {$y >= $north_bottom && $y <= $north_top} {
+      dict incr places [place_in_row $x]
+    }
+  }
+  if {$above > 0 && $below > 0} {
+    set line "cts: clk tree net [$net getName] spans the north row with no cell in it"
+    puts $line
+    puts $report $line
+  }
+}
+lassign [[[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst] getLocation] x y
+set where [expr {$y > $north_top ? "strip" : ($y < $north_bottom ? "channel" : "north row's [place_in_row $x]")}]
+set lines [list [format "cts: clk's root buffer stands at (%.1f, %.1f) um, in the %s" \
+  [expr {$x / 1000.0}] [expr {$y / 1000.0}] $where]]
+dict for {place count} $places {
+  lappend lines "cts: $count cells of clk's tree stand in the north row's $place"
+}
+foreach line $lines {
+  puts $line
+  puts $report $line
+}
+close $report
+
+# Count the port budgets from the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup at the slow corner and hold at the fast one
+# Hold is repaired with a margin, because these estimates are placed wires
+# and sign-off reads extracted ones.
+# Buffering is left out of setup repair because it rebuilt the whole netlist
+# for three failing endpoints, with 19,000 new buffers that the channel
+# could not route. Sizing and pin swaps close it.
+puts "cts: repair_timing -setup"
+repair_timing -setup -skip_buffering -skip_gate_cloning
+puts "cts: repair_timing -hold"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Legalize the repairs
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# Report the trees and timing
+estimate_parasitics -placement
+report_corner_slack "cts: repaired" $reports/6_cts.rpt
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner -digits 3 >> $reports/6_cts.rpt
+  report_clock_skew -hold -scenes $corner -digits 3 >> $reports/6_cts.rpt
+  report_clock_latency -scenes $corner -digits 3 >> $reports/6_cts.rpt
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 >> $reports/6_cts.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -sort_by_slack \
+    -digits 3 >> $reports/6_cts.rpt
+}
+report_design_area
+
+# Report the skew between each bank and its read register
+# The register takes the bank's read data half a cycle after the falling
+# edge, so both clock pins of the macro and the register's flops are compared
+# at each corner.
+proc rising_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 4 $pin
+  }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set report [open $reports/6_cts.rpt a]
+foreach corner {slow fast} {
+  foreach bank [lsort [lmap inst [get_cells u_frame_buffer.u_bank*.u_macro] {get_full_name $inst}]] {
+    regexp {u_bank([0-9]+)} $bank -> index
+    set macro_times [lmap pin {clk0 clk1} {rising_arrival [get_pins $bank/$pin] $corner}]
+    set register_times [lmap pin [get_pins "u_frame_buffer.g_read\\\[$index\\\].word*/CLK"] {
+      rising_arrival $pin $corner
+    }]
+    set times [concat $macro_times $register_times]
+    set line [format "cts: %s corner, bank %d at %.3f and %.3f ns, its %d read flops %.3f to %.3f ns, skew %.3f ns" \
+      $corner $index {*}$macro_times [llength $register_times] \
+      [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    puts $line
+    puts $report $line
+  }
+}
+close $report
+
+write_db $::env(RESULTS_DIR)/6_cts.odb
+write_def $::env(RESULTS_DIR)/6_cts.def
