@@ -37,6 +37,11 @@ equiv-placed: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(if $(PLACED_NETLIST),,$(error PLACED_NETLIST is not set by the layout flow))
 	$(call run-equivalence,$(PLACED_NETLIST),equiv_placed)
 
+# Equivalence of the final netlist with the RTL
+.PHONY: equiv-final
+equiv-final: $(SYNTH_NETLIST)
+	$(call run-equivalence,$(PNR_DIR)/final.v,equiv_final)
+
 # No 512x32 macro in any netlist
 check-no512: $(SYNTH_NETLIST)
 	scripts/check_no_512.sh $^ $(PLACED_NETLIST)

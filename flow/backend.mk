@@ -13,12 +13,18 @@ export FAST_RCX_RULES = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 # Clock tree
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
-export CTS_MAX_SLEW = 0.25
+# The slew aim holds the clock pins under 150 ps at the typical corner, where
+# sign-off judges them. At 0.25 ns 754 clock pins were over, up to 208 ps.
+export CTS_MAX_SLEW = 0.16
 export CTS_MAX_SKEW = 0.15
 export CTS_NDR = root_only
 # Hold is repaired 0.1 ns past zero at the fast corner, because placed-wire
 # estimates read hold better than the extracted layout does.
 export HOLD_SLACK_MARGIN = 0.1
+# Setup margin of the repair on global routes
+export ROUTE_SETUP_MARGIN = 0.15
+# Slew and capacitance margin of the repairs on global routes, in percent
+export ROUTE_SLEW_MARGIN = 20
 
 # Route
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2

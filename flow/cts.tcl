@@ -57,7 +57,8 @@ report_corner_slack "cts: tree built" $reports/6_cts.rpt
 
 # Report where clk's tree crosses the north row
 # The tree's cells in the row's band are counted by the gap that holds them,
-# and any net of the tree that spans the row with no cell in it is listed.
+# and each net of the tree that spans the row with no cell in it is listed
+# with the gap under its pins' centre.
 proc place_in_row {x} {
   set index 0
   foreach gap $::gaps {
@@ -77,8 +78,10 @@ for {set next 0} {$next < [llength $tree_nets]} {incr next} {
   set net [lindex $tree_nets $next]
   set above [llength [$net getBTerms]]
   set below 0
+  set pin_xs {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
+    lappend pin_xs $x
     if {$y > $north_top} {
       incr above
     } elseif {$y < $north_bottom} {
@@ -94,7 +97,9 @@ for {set next 0} {$next < [llength $tree_nets]} {incr next} {
     }
   }
   if {$above > 0 && $below > 0} {
-    set line "cts: clk tree net [$net getName] spans the north row with no cell in it"
+    set x [expr {[tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs]}]
+    set line [format "cts: clk tree net %s spans the north row with no cell in it, its pins centred at x %.1f um (%s)" \
+      [$net getName] [expr {$x / 1000.0}] [place_in_row $x]]
     puts $line
     puts $report $line
   }

@@ -47,10 +47,36 @@ modes = ["shift"]
 input_ns = [0.0, 11.25]
 output_ns = [0.0, 11.25]
 
+# Scan ports
+# The requirements give the scan ports no budget. They are idle in the
+# functional mode and get a fifth of each mode's core period on each side.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 # Frame buffer banks
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+# The run-time copy of the LEF gives each input pin an antenna gate area,
+# which the kit's LEF lacks, so that the antenna check sees the macro's inputs.
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_frame_buffer.u_bank*.u_macro/addr0*"]
@@ -85,6 +111,17 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that the tester drives the reset pins"
 
+# Register names of the demapper
+# Synthesis names the elements of the demapper's offset and two-level arrays
+# (first[11:32], decision_threshold[3] of 13 bits) by their declared indices,
+# and the RTL reader by flat positions, so the rtl check pairs the wrong
+# registers. The equivalence proof of the synthesized, placed and final
+# netlists against the RTL (make equiv-synth, equiv-placed, equiv-final)
+# covers these registers.
+[[retimed]]
+registers = ["u_soft_demapper.*"]
+reason = "synthesis and the RTL reader name the demapper's array elements differently; the netlists are proved equal to the RTL by the project's equivalence runs"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -93,4 +130,4 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,verilator+error+limit+1000"
