@@ -121,14 +121,17 @@ $(VIEW_DIR)/acm_backend_%.sdc: flow/view_sdc.tcl $(PNR_DIR)/final.odb constraint
 # Every result is made again from the committed files, then the sign-off
 # command and the project's own checks run. Each runs even if one before it
 # failed, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/full
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) -B $(PNR_DIR)/final.gds
 	status=0; \
-	for step in "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)" \
-	    "$(MAKE) scan-shift" "$(MAKE) xcheck-netlist" "$(MAKE) check_floorplan"; do \
+	for step in "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)" \
+	    "$(MAKE) scan-shift NETLIST=$(PNR_DIR)/final.v" "$(MAKE) equiv-final" \
+	    "$(MAKE) xcheck-netlist" "$(MAKE) check_floorplan"; do \
 	  echo "signoff: $$step"; \
 	  if ! $$step; then echo "signoff: FAILED $$step"; status=1; fi; \
 	done; \

@@ -68,7 +68,9 @@ proc place_in_row {x} {
     }
     incr index
   }
-  return "outer column"
+  set west [[[lindex $::north_banks 0] getBBox] xMin]
+  set east [[[lindex $::north_banks end] getBBox] xMax]
+  return [expr {$x > $west && $x < $east ? "banks" : "outer column"}]
 }
 
 set tree_nets [list [[$block findBTerm clk] getNet]]

@@ -7,6 +7,7 @@ import sys
 
 CHAINS = 16
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv)_\d+$")
 STATEMENT = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
@@ -38,6 +39,8 @@ def read_netlist(path):
                 drivers[pins["Q"]] = ("flop", name, pins["SCD"])
         elif BUFFER.search(cell) and "X" in pins and "A" in pins:
             drivers[pins["X"]] = ("buffer", name, pins["A"])
+        elif INVERTER.search(cell) and "Y" in pins and "A" in pins:
+            drivers[pins["Y"]] = ("inverter", name, pins["A"])
         else:
             for pin, net in pins.items():
                 if pin in ("X", "Y", "Q", "HI", "LO", "GCLK"):
@@ -49,12 +52,15 @@ def trace(output, drivers, aliases):
     """Walk back from a scan output to the scan input that feeds it."""
     net = output
     length = 0
+    inverted = False
     seen = set()
     while True:
         while net in aliases:
             net = aliases[net]
         port = re.fullmatch(r"scan_in\[(\d+)\]", net)
         if port:
+            if inverted:
+                return None, length, f"an odd number of inverters stands before scan_in[{port.group(1)}]"
             return int(port.group(1)), length, ""
         if net not in drivers:
             return None, length, f"{net} has no scan driver"
@@ -64,7 +70,12 @@ def trace(output, drivers, aliases):
         if name in seen:
             return None, length, f"{name} closes a loop"
         seen.add(name)
+        # Repair may put inverter pairs on a link, which pass the data unchanged
+        if kind == "inverter":
+            inverted = not inverted
         if kind == "flop":
+            if inverted:
+                return None, length, f"an odd number of inverters stands before {name}"
             length += 1
         net = source
 
