@@ -108,6 +108,37 @@ Power
 The block's supplies are VPWR and VGND, with met5 pins on the west and east
 edges where the chip grid feeds the block. Signals use li1 to met4 only.
 
+Hand-off views
+--------------
+
+``make views`` writes the block's views into build/pnr/views/ from the final
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``acm_backend.gds``
+     - layout, cells and banks merged, pins on the drawing datatype
+   * - ``acm_backend.lef``
+     - abstract with every pin, antenna areas, and the occupied layers as
+       obstructions
+   * - ``acm_backend.v``
+     - final netlist without fill, decap and tap cells
+   * - ``acm_backend_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C,
+       each written in a session of its own
+   * - ``acm_backend_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics extracted with the maximum, nominal and minimum rules
+   * - ``acm_backend_func.sdc``, ``acm_backend_shift.sdc``
+     - the constraints of each mode as the timer reads them after the tree
+
+The timing models are written from constraints without the port drivers,
+because a driver in the model would be counted again at the chip level. The
+bank macros' own timing is typical only, so every figure through them is an
+estimate.
+
 Bank select
 -----------
 

@@ -104,7 +104,7 @@ $(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb
 # Pictures of the placed cells by unit and of the global route congestion
 IMAGE_DIR ?= $(PNR_DIR)/images
 
-layout_images: $(IMAGE_DIR)/layout.png $(IMAGE_DIR)/congestion.png
+layout_images: $(IMAGE_DIR)/layout.png $(IMAGE_DIR)/congestion.png $(IMAGE_DIR)/final.png
 
 $(IMAGE_DIR)/layout.png: scripts/layout_maps.py $(PNR_DIR)/5_grt.odb
 	@mkdir -p $(IMAGE_DIR)
@@ -114,3 +114,7 @@ $(IMAGE_DIR)/congestion.png: scripts/layout_maps.py $(PNR_DIR)/5_grt.odb
 	@mkdir -p $(IMAGE_DIR)
 	python3 scripts/layout_maps.py congestion $(PNR_DIR)/5_grt.def $@ $(REPORTS_DIR)/5_grt_congestion.rpt \
 	  $(SC_LEF) $(ADDITIONAL_LEFS)
+
+$(IMAGE_DIR)/final.png: scripts/layout_maps.py $(PNR_DIR)/final.def
+	@mkdir -p $(IMAGE_DIR)
+	python3 scripts/layout_maps.py cells $(PNR_DIR)/final.def $@ $(SC_LEF) $(ADDITIONAL_LEFS)

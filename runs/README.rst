@@ -2,11 +2,14 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slack is at ss
-1.60 V 100 C with ideal clocks, scan flops, clock gates, 5% OCV and the
-specification's uncertainty. Overflow is the global route's, in tracks, with
-the congested tiles in parentheses; the gaps column counts the tiles in the
-six gaps between the banks. No run has reached detailed routing, so no DRC
-count exists yet. Area is the standard-cell area with scan flops and taps.
+1.60 V 100 C with scan flops, clock gates, 5% OCV and the specification's
+uncertainty, with ideal clocks up to global route and propagated clocks and
+extracted wires after the clock tree. Overflow is the global route's, in
+tracks, with the congested tiles in parentheses; the gaps column counts the
+tiles in the six gaps between the banks. Area is the standard-cell area with
+scan flops and taps, from the floorplan up to global route and from the
+sign-off run's placement check (logic cells without fill, decap or taps) for
+the last row.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +115,37 @@ count exists yet. Area is the standard-cell area with scan flops and taps.
      - none
      - n/a
      - 849,595
+   * - scan chains stitched (:doc:`scan_chains`)
+     - ``e1f8aa5``
+     - global route
+     - +0.211 placed, -0.470 routed
+     - 0.000, -3.49
+     - +0.37
+     - 2,209 (1,929)
+     - none
+     - n/a
+     - 849,595
+   * - clock tree and route, first sign-off (:doc:`clock_tree_route`)
+     - ``3b7f6c1``
+     - GDS
+     - -0.028 (flow's extraction)
+     - -0.035
+     - +0.000 at ff
+     - 4,973 tiles after the tree
+     - none
+     - 0 router; 3,815 slew pins
+     - not recorded
+   * - repairs on global routes, whole sign-off (:doc:`signoff_excerpts`)
+     - ``17379fa``
+     - sign-off
+     - +0.229 (sign-off, ss)
+     - 0.000
+     - +0.065 at ff
+     - not kept
+     - none
+     - 0 router, 4 DRC (npc.2)
+     - 1,041,755
 
-The pictures in runs/images are drawn from the last run's DEF by
-scripts/layout_maps.py.
+The pictures in runs/images are drawn by scripts/layout_maps.py (make
+layout_images): layout.png and congestion.png from the global route of the
+placed design, final.png from the final DEF.
