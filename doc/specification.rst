@@ -21,6 +21,13 @@ This document is the plan of record. The ports, registers and cycle timing
 that you see from outside are in the interface specification, and the
 guidance for the chip team is in the integration notes.
 
+The RTL is frozen at commit ``e18f203``, the last change that a layout run
+called for (the shared table select). The first full sign-off run on the
+routed design found no fault that needs the RTL. A later RTL change needs a
+reason from a sign-off report, a review or a failing test, and is listed
+here with it. The outline (core 2,330.36 x 1,553.12 um at 46.2%) is fixed
+with the freeze.
+
 Frame format
 ------------
 
