@@ -571,4 +571,7 @@ channel edge. It lies inside the utilization base. The die is
 2,350.60 x 1,574.88 um with the core 10 um inside it,
 which leaves routing access to the south row's port 1 pins. The power grid
 has met4 and met5 straps over the whole core, joins each SRAM's met4 supply
-pins to met5, and has its supply pins on met5 at the west and east edges.
+pins to met5, and has its supply pins on met5 at the west and east edges
+(114 pin shapes for each rail), where the chip grid feeds it. On the
+workload (150.6 mW, 5 mW for each SRAM) the static drop is 0.23% on each
+rail against 2% (runs/, Sign-off excerpts).

@@ -75,6 +75,8 @@ Timing, clocks, power and IR drop (figures from the run's report)::
    hold slack: ff 0.065 ns, tt 0.151 ns, ss 0.413 ns (both modes)
    worst setup path: u_soft_demapper.g_group[2].u_distance.scaled_radius[17] to
      g_slot[2].product_low[24], the distance stage's product
+   worst hold path: u_ring_table.g_entry[11].word1[1]/Q to
+     u_ring_table.g_entry[101].word1[5]/SCD at ff, a scan link
    clock latency (mean, ss): clk 3.33 ns, axi_clk 3.75 ns; clock slew at tt 115.6 ps
    port skew at ss: clk 0.084 ns of 0.5, axi_clk 0.208 ns of 0.75
    power 150.6 mW at tt 25 C on the workload run (banks 64.6 mW, clock
