@@ -10,7 +10,7 @@ signoff/pending. The project's own checks then ran in the same make signoff and
 all passed (86.5 minutes in all)::
 
    SCAN SHIFT PASS: 16 chains, 14972 flops, 1177 cycles      (final netlist)
-   eqcheck Verdict: EQUIVALENT (exit 0)                       (final netlist against the RTL)
+   equivalence: EQUIVALENT                                    (final netlist against the RTL, make equiv-final)
    check_x_after_reset: netlist: pass                         (synthesized netlist)
    check_floorplan: pass                                      (placed DEF)
 
