@@ -17,7 +17,9 @@ export SDC_FILE ?= constraints/acm_backend_func.sdc
 export RESULTS_DIR = $(PNR_DIR)
 export REPORTS_DIR = $(PNR_DIR)/reports
 export LOG_DIR = $(PNR_DIR)/logs
-export DONT_USE_CELLS = *probe* *lpflow*
+# and2_0's nitride poly cut reaches above and below its neighbours' and left
+# npc.2 markers at its west edge beside decap, buf_1 and o21ai_0 cells.
+export DONT_USE_CELLS = *probe* *lpflow* sky130_fd_sc_hd__and2_0
 
 # Floorplan
 export CORE_UTILIZATION = 46
