@@ -11,6 +11,9 @@ foreach lib [dict get $settings macro_libs] {
   read_liberty $lib
 }
 
+# Bar the cells that the layout flow bars
+set_dont_use -quiet [dict get $settings dont_use]
+
 # Read LEF for the wire estimate
 read_lef -tech [dict get $settings tech_lef]
 read_lef -library [dict get $settings cell_lef]

@@ -41,6 +41,7 @@ $(SYNTH_EXE) tools/synth.tcl \
   tech_lef $(TECH_LEF) \
   cell_lef $(CELL_LEF) \
   macro_lefs "$(MACRO_LEFS)" \
+  dont_use "$(DONT_USE_CELLS)" \
   sdc $(FUNC_SDC) \
   sdc_dir /opt/signoff \
   config $(SYNTH_CONFIG_NAME) \
