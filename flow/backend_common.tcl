@@ -57,3 +57,14 @@ proc report_corner_slack {stage file} {
   }
   close $report
 }
+
+# Repair slew, capacitance and fanout with the scan controls free
+# The functional constraints hold scan_en and test_mode at 0, and the timer
+# gives a net that case analysis holds no slew, so the repair would pass over
+# the scan enable tree, which drives every scan flop and clock gate.
+proc repair_design_scan_free {args} {
+  set controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $controls
+  repair_design {*}$args
+  set_case_analysis 0 $controls
+}

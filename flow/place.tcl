@@ -79,9 +79,18 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 write_timing $reports/4_place_global.rpt
 puts "place: after global placement, worst slack [format %.3f [worst_slack -max]] ns"
 
-# Repair slew, capacitance and fanout
+# Buffer the ports, then repair slew, capacitance and fanout
+# Each data port gets a buffer of its own beside its pin, so that the
+# outside sees one known load and driver. The scan controls are freed from
+# their case analysis for both steps, since the timer gives a net that case
+# analysis holds no slew and buffer_ports passes over constant ports.
+set controls [get_ports {scan_en test_mode}]
+unset_case_analysis $controls
+puts "place: buffer_ports"
+buffer_ports -inputs -outputs
 puts "place: repair_design"
 repair_design
+set_case_analysis 0 $controls
 
 # Add the new cells in the AXI strip to its fence
 set strip_region [$block findRegion axi_strip]

@@ -29,20 +29,22 @@ repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 # The tree stage's sizing and the routes leave some long nets over the slew
 # and capacitance limits, and routed wires read slower than placed ones. So
 # the nets are buffered again, setup gets a margin here, where sizing is
-# still cheap, hold is repaired again at the fast corner, and the nets that
-# the timing repair resized are buffered once more. The slew and capacitance
-# repairs keep a margin, because the extracted wires read up to 15% above
-# the estimate.
+# still cheap, the nets that the setup repair resized are buffered once more,
+# and hold is repaired last at the fast corner, since buffering for slew
+# speeds up short paths (with hold before the last slew repair, fast hold
+# ended at -0.036 ns). The slew and capacitance repairs keep a margin,
+# because the extracted wires read slower than the global routes.
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_corner_slack "route: global routes" $reports/7_route.rpt
 puts "route: repair_design"
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
-puts "route: repair_timing"
+repair_design_scan_free -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+puts "route: repair_timing -setup"
 repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin $::env(ROUTE_SETUP_MARGIN)
+puts "route: repair_design after the setup repair"
+repair_design_scan_free -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+puts "route: repair_timing -hold"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-puts "route: repair_design after the timing repair"
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 report_corner_slack "route: repaired" $reports/7_route.rpt
 
 # Legalize the diodes, repeaters and resized cells, and route their nets again
