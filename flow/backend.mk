@@ -18,6 +18,8 @@ export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SLEW = 0.16
 export CTS_MAX_SKEW = 0.15
 export CTS_NDR = root_only
+# Longest clock net from one buffer, in um
+export CTS_MAX_WIRE_LENGTH = 300
 # Hold is repaired 0.1 ns past zero at the fast corner, because placed-wire
 # estimates read hold better than the extracted layout does.
 export HOLD_SLACK_MARGIN = 0.1
@@ -25,6 +27,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export ROUTE_SETUP_MARGIN = 0.15
 # Slew and capacitance margin of the repairs on global routes, in percent
 export ROUTE_SLEW_MARGIN = 20
+# Slew that the repair on routed wires aims at, ns (the SDC allows 0.5)
+export ECO_MAX_SLEW = 0.45
 
 # Route
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
@@ -43,10 +47,11 @@ MACRO_GDS := $(SRAM_DIR)/gds/$(BANK_MACRO).gds
 LAYER_MAP := $(PLATFORM_DIR)/sky130hd.lyt
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish gds views
+.PHONY: cts route eco finish gds views
 
 cts: $(PNR_DIR)/6_cts.odb
 route: $(PNR_DIR)/7_route.odb
+eco: $(PNR_DIR)/7_eco.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
@@ -56,8 +61,11 @@ $(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/backend_common.tcl $(PNR_DIR)/4_place.od
 $(PNR_DIR)/7_route.odb: flow/route.tcl flow/backend_common.tcl $(PNR_DIR)/6_cts.odb
 	$(call pnr_stage,7_route,route)
 
+$(PNR_DIR)/7_eco.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_route.odb
+	$(call pnr_stage,7_eco,eco)
+
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: flow/finish.tcl flow/backend_common.tcl \
-  $(PNR_DIR)/7_route.odb
+  $(PNR_DIR)/7_eco.odb
 	$(call pnr_stage,8_finish,finish)
 
 # Merge the cells' and banks' layouts into the routed design

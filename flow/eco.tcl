@@ -1,0 +1,272 @@
+# Repair on the routed wires
+#
+# Some detailed wires take longer ways than their global routes, so a few
+# nets end a little over the slew or capacitance limit once extracted. This
+# stage reads the extracted wires, gives the driver of every such net the
+# next drive strength of its own function, or, where it has none, splits the
+# net with a buffer, then legalizes the changed cells alone, routes their
+# nets again and extracts. It makes one pass, because the extraction drops
+# the router's patches from the database, which is written before it. No buffer goes onto the timed paths
+# that the route stage closed other than on the nets over a limit. The scan
+# controls are freed from case analysis while the limits are read, so that
+# the scan enable tree is judged too. The stage aims at a slew a tenth under
+# the SDC's limit.
+
+source [file join [file dirname [info script]] backend_common.tcl]
+load_stage $::env(RESULTS_DIR)/7_route.odb 1
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+file delete $reports/7_eco.rpt
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set controls [get_ports {scan_en test_mode}]
+
+# Aim under the SDC's slew limit
+# Sign-off extracts the layout itself, and its slews can read a little
+# above this stage's.
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+
+proc write_line {line} {
+  puts $line
+  set report [open $::reports/7_eco.rpt a]
+  puts $report $line
+  close $report
+}
+
+# Pins over the slew or capacitance limit at the slow corner
+proc limit_violators {} {
+  unset_case_analysis $::controls
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators -scenes slow
+  }
+  set_case_analysis 0 $::controls
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The instance that drives a pin's net
+proc pin_driver {pin} {
+  set cut [string last / $pin]
+  set inst [$::block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The next drive strength of a cell's own function, or nothing
+proc next_size {master} {
+  if {![regexp {^(sky130_fd_sc_hd__.+_)(\d+)$} $master -> family size]} {
+    return ""
+  }
+  foreach bigger {1 2 3 4 6 8 12 16} {
+    if {$bigger > $size && [[ord::get_db] findMaster $family$bigger] ne "NULL"} {
+      return $family$bigger
+    }
+  }
+  return ""
+}
+
+# Split a net whose driver has no larger size
+# The loads farther than the median from the driver move to a buffer half
+# way between the driver and their centre, so that each of the two drivers
+# sees about half the wire.
+proc split_net {inst tag} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] found dx dy
+    }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set xs [lmap load $far {lindex $load 1}]
+  set ys [lmap load $far {lindex $load 2}]
+  set unit [expr {double([$::block getDbUnitsPerMicron])}]
+  set cx [expr {($dx + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $unit}]
+  set cy [expr {($dy + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $unit}]
+  set cell sky130_fd_sc_hd__buf_8
+  if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+    set cell sky130_fd_sc_hd__clkbuf_8
+  }
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap load $far {lindex $load 3}]] \
+    -location [list $cx $cy] -buffer_name eco_split_$tag -net_name eco_split_net_$tag
+  return 1
+}
+
+# Extract the routed wires at both corners and time them
+proc extract_and_time {stage} {
+  foreach {corner rules} [list slow $::env(SLOW_RCX_RULES) fast $::env(FAST_RCX_RULES)] {
+    extract_parasitics -ext_model_file $rules -allow_connection_faults
+    write_spef $::env(RESULTS_DIR)/7_eco_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_$corner.spef
+  }
+  report_corner_slack $stage $::reports/7_eco.rpt
+}
+
+# Time the extracted wires of the route stage
+read_spef -corner slow $::env(RESULTS_DIR)/7_route_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/7_route_fast.spef
+report_corner_slack "eco: routed" $reports/7_eco.rpt
+
+set route_time 0
+set pins [limit_violators]
+write_line "eco: [llength $pins] pins over the slew or capacitance limit"
+if {[llength $pins] > 0} {
+  # Note where every cell stands and what it is
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # Take out the decap and fill that the route stage put in the rows
+  foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]] || [string match *__fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  global_route -start_incremental
+
+  # Size up the drivers, then split the nets whose drivers have no larger size
+  # Sizing leaves the wires as they are, so their extracted values still
+  # hold and the limits are read again after each round. A buffer changes
+  # the wires, so each net is split once, after the sizing.
+  set sized 0
+  for {set round 1} {$round <= 4 && [llength $pins] > 0} {incr round} {
+    set drivers [dict create]
+    foreach pin $pins {
+      set inst [pin_driver $pin]
+      if {$inst ne "NULL"} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+    set grown 0
+    dict for {name inst} $drivers {
+      set bigger [next_size [[$inst getMaster] getName]]
+      if {$bigger ne ""} {
+        replace_cell $name $bigger
+        incr grown
+      }
+    }
+    incr sized $grown
+    set pins [limit_violators]
+    if {$grown == 0} {
+      break
+    }
+  }
+  set split 0
+  set done [dict create]
+  foreach pin $pins {
+    set inst [pin_driver $pin]
+    if {$inst eq "NULL" || [dict exists $done [$inst getName]]} {
+      continue
+    }
+    dict set done [$inst getName] 1
+    if {[next_size [[$inst getMaster] getName]] eq "" && [split_net $inst $split]} {
+      incr split
+    }
+  }
+  write_line "eco: $sized drivers sized up in [expr {$round - 1}] rounds, $split nets split by a buffer"
+
+  # Legalize the new and resized cells alone
+  # Every other cell is locked, so that the legalizer moves none of them and
+  # their wires stand.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Unroute every net whose cells were added, moved or changed
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  write_line "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+
+  # Fill again and route the changed nets
+  filler_placement -prefix DECAP_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+  connect_supplies
+  set start [clock seconds]
+  detailed_route -output_drc $reports/7_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_time_limit $::env(DETAILED_ROUTE_TIME_LIMIT) -verbose 1
+  set route_time [expr {[clock seconds] - $start}]
+}
+write_db $::env(RESULTS_DIR)/7_eco.odb
+write_def $::env(RESULTS_DIR)/7_eco.def
+extract_and_time "eco: extracted"
+write_line "eco: [llength [limit_violators]] pins over the slew or capacitance limit at the end"
+
+# Count what the route left
+set markers 0
+if {[file exists $reports/7_eco_drc.rpt]} {
+  set drc_file [open $reports/7_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+}
+set antennas [check_antennas -report_file $reports/7_eco_antenna.rpt]
+write_line "eco: detailed routes took $route_time s and left $markers markers"
+write_line "eco: $antennas antenna violations"
+
+# Report the worst paths
+unset_case_analysis $controls
+report_check_types -max_slew -max_capacitance -violators -scenes slow >> $reports/7_eco.rpt
+set_case_analysis 0 $controls
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 >> $reports/7_eco.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -sort_by_slack \
+    -digits 3 >> $reports/7_eco.rpt
+}
