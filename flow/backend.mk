@@ -18,8 +18,6 @@ export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SLEW = 0.16
 export CTS_MAX_SKEW = 0.15
 export CTS_NDR = root_only
-# Longest clock net from one buffer, in um
-export CTS_MAX_WIRE_LENGTH = 300
 # Hold is repaired 0.1 ns past zero at the fast corner, because placed-wire
 # estimates read hold better than the extracted layout does.
 export HOLD_SLACK_MARGIN = 0.1
@@ -29,6 +27,8 @@ export ROUTE_SETUP_MARGIN = 0.15
 export ROUTE_SLEW_MARGIN = 20
 # Slew that the repair on routed wires aims at, ns (the SDC allows 0.5)
 export ECO_MAX_SLEW = 0.45
+# Hold margin of the repair on routed wires, ns
+export ECO_HOLD_MARGIN = 0.05
 
 # Route
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
@@ -51,7 +51,7 @@ PYTHON_EXE ?= python3
 
 cts: $(PNR_DIR)/6_cts.odb
 route: $(PNR_DIR)/7_route.odb
-eco: $(PNR_DIR)/7_eco.odb
+eco: $(PNR_DIR)/7_eco2.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
@@ -61,11 +61,15 @@ $(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/backend_common.tcl $(PNR_DIR)/4_place.od
 $(PNR_DIR)/7_route.odb: flow/route.tcl flow/backend_common.tcl $(PNR_DIR)/6_cts.odb
 	$(call pnr_stage,7_route,route)
 
-$(PNR_DIR)/7_eco.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_route.odb
-	$(call pnr_stage,7_eco,eco)
+# Two passes of repair on the routed wires, each in a session of its own
+$(PNR_DIR)/7_eco1.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_route.odb
+	$(call pnr_stage,7_eco1,eco,ECO_PASS=1)
+
+$(PNR_DIR)/7_eco2.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco1.odb
+	$(call pnr_stage,7_eco2,eco,ECO_PASS=2)
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: flow/finish.tcl flow/backend_common.tcl \
-  $(PNR_DIR)/7_eco.odb
+  $(PNR_DIR)/7_eco2.odb
 	$(call pnr_stage,8_finish,finish)
 
 # Merge the cells' and banks' layouts into the routed design

@@ -50,13 +50,6 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR)
 report_cts -out_file $reports/6_cts_tree.rpt
 
-# Buffer the tree's long nets
-# The ring table's gated clocks each reach registers across the strip's
-# width, and some of their upper nets ran over 1 mm from one buffer, which
-# the extracted wires put over the 0.5 ns slew limit at the slow corner.
-puts "cts: repair_clock_nets"
-repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
-
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement

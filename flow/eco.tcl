@@ -5,19 +5,24 @@
 # stage reads the extracted wires, gives the driver of every such net the
 # next drive strength of its own function, or, where it has none, splits the
 # net with a buffer, then legalizes the changed cells alone, routes their
-# nets again and extracts. It makes one pass, because the extraction drops
-# the router's patches from the database, which is written before it. No buffer goes onto the timed paths
+# nets again and extracts. Each pass is a session of its own (ECO_PASS, 1
+# or 2), reading the database that the one before wrote, because the
+# extraction drops the router's patches from the database in memory. No buffer goes onto the timed paths
 # that the route stage closed other than on the nets over a limit. The scan
 # controls are freed from case analysis while the limits are read, so that
 # the scan enable tree is judged too. The stage aims at a slew a tenth under
 # the SDC's limit.
 
 source [file join [file dirname [info script]] backend_common.tcl]
-load_stage $::env(RESULTS_DIR)/7_route.odb 1
+set pass $::env(ECO_PASS)
+set previous [expr {$pass - 1}]
+set input [expr {$pass == 1 ? "7_route" : "7_eco$previous"}]
+set output 7_eco$pass
+load_stage $::env(RESULTS_DIR)/$input.odb 1
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
-file delete $reports/7_eco.rpt
+file delete $reports/$output.rpt
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set controls [get_ports {scan_en test_mode}]
 
@@ -28,7 +33,7 @@ set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 
 proc write_line {line} {
   puts $line
-  set report [open $::reports/7_eco.rpt a]
+  set report [open $::reports/$::output.rpt a]
   puts $report $line
   close $report
 }
@@ -113,7 +118,7 @@ proc split_net {inst tag} {
     set cell sky130_fd_sc_hd__clkbuf_8
   }
   insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap load $far {lindex $load 3}]] \
-    -location [list $cx $cy] -buffer_name eco_split_$tag -net_name eco_split_net_$tag
+    -location [list $cx $cy] -buffer_name eco${::pass}_split_$tag -net_name eco${::pass}_split_net_$tag
   return 1
 }
 
@@ -121,20 +126,20 @@ proc split_net {inst tag} {
 proc extract_and_time {stage} {
   foreach {corner rules} [list slow $::env(SLOW_RCX_RULES) fast $::env(FAST_RCX_RULES)] {
     extract_parasitics -ext_model_file $rules -allow_connection_faults
-    write_spef $::env(RESULTS_DIR)/7_eco_$corner.spef
-    read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_$corner.spef
+    write_spef $::env(RESULTS_DIR)/${::output}_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/${::output}_$corner.spef
   }
-  report_corner_slack $stage $::reports/7_eco.rpt
+  report_corner_slack $stage $::reports/$::output.rpt
 }
 
 # Time the extracted wires of the route stage
-read_spef -corner slow $::env(RESULTS_DIR)/7_route_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/7_route_fast.spef
-report_corner_slack "eco: routed" $reports/7_eco.rpt
+read_spef -corner slow $::env(RESULTS_DIR)/${input}_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/${input}_fast.spef
+report_corner_slack "eco $pass: routed" $reports/$output.rpt
 
 set route_time 0
 set pins [limit_violators]
-write_line "eco: [llength $pins] pins over the slew or capacitance limit"
+write_line "eco $pass: [llength $pins] pins over the slew or capacitance limit"
 if {[llength $pins] > 0} {
   # Note where every cell stands and what it is
   set before [dict create]
@@ -189,7 +194,13 @@ if {[llength $pins] > 0} {
       incr split
     }
   }
-  write_line "eco: $sized drivers sized up in [expr {$round - 1}] rounds, $split nets split by a buffer"
+  write_line "eco $pass: $sized drivers sized up in [expr {$round - 1}] rounds, $split nets split by a buffer"
+
+  # Repair hold again
+  # A buffer that splits a clock net delays the registers behind it, and the
+  # first trial of this stage left fast hold at -0.070 ns without this.
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  report_corner_slack "eco $pass: repaired" $reports/$output.rpt
 
   # Legalize the new and resized cells alone
   # Every other cell is locked, so that the legalizer moves none of them and
@@ -232,41 +243,41 @@ if {[llength $pins] > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  write_line "eco: [dict size $touched] nets to route again"
+  write_line "eco $pass: [dict size $touched] nets to route again"
   global_route -end_incremental
 
   # Fill again and route the changed nets
   filler_placement -prefix DECAP_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
   connect_supplies
   set start [clock seconds]
-  detailed_route -output_drc $reports/7_eco_drc.rpt \
+  detailed_route -output_drc $reports/${output}_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_time_limit $::env(DETAILED_ROUTE_TIME_LIMIT) -verbose 1
   set route_time [expr {[clock seconds] - $start}]
 }
-write_db $::env(RESULTS_DIR)/7_eco.odb
-write_def $::env(RESULTS_DIR)/7_eco.def
-extract_and_time "eco: extracted"
-write_line "eco: [llength [limit_violators]] pins over the slew or capacitance limit at the end"
+write_db $::env(RESULTS_DIR)/$output.odb
+write_def $::env(RESULTS_DIR)/$output.def
+extract_and_time "eco $pass: extracted"
+write_line "eco $pass: [llength [limit_violators]] pins over the slew or capacitance limit at the end"
 
 # Count what the route left
 set markers 0
-if {[file exists $reports/7_eco_drc.rpt]} {
-  set drc_file [open $reports/7_eco_drc.rpt]
+if {[file exists $reports/${output}_drc.rpt]} {
+  set drc_file [open $reports/${output}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $drc_file]]
   close $drc_file
 }
-set antennas [check_antennas -report_file $reports/7_eco_antenna.rpt]
-write_line "eco: detailed routes took $route_time s and left $markers markers"
-write_line "eco: $antennas antenna violations"
+set antennas [check_antennas -report_file $reports/${output}_antenna.rpt]
+write_line "eco $pass: detailed routes took $route_time s and left $markers markers"
+write_line "eco $pass: $antennas antenna violations"
 
 # Report the worst paths
 unset_case_analysis $controls
-report_check_types -max_slew -max_capacitance -violators -scenes slow >> $reports/7_eco.rpt
+report_check_types -max_slew -max_capacitance -violators -scenes slow >> $reports/$output.rpt
 set_case_analysis 0 $controls
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -sort_by_slack \
-    -fields {slew cap fanout} -digits 3 >> $reports/7_eco.rpt
+    -fields {slew cap fanout} -digits 3 >> $reports/$output.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 10 -sort_by_slack \
-    -digits 3 >> $reports/7_eco.rpt
+    -digits 3 >> $reports/$output.rpt
 }

@@ -69,7 +69,7 @@ PLACED_NETLIST = $(PNR_DIR)/4_place.v
 define pnr_stage
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@echo "layout: $(1)"
-	bash -o pipefail -c '$(PNR) flow/$(2).tcl 2>&1 | tee $(LOG_DIR)/$(1).log'
+	$(3) bash -o pipefail -c '$(PNR) flow/$(2).tcl 2>&1 | tee $(LOG_DIR)/$(1).log'
 endef
 
 .PHONY: floorplan scan pdn place grt layout_images check_floorplan
