@@ -7,7 +7,7 @@ import sys
 
 CHAINS = 16
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$")
-INVERTER = re.compile(r"__(inv|clkinv)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|bufinv)_\d+$")
 STATEMENT = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
