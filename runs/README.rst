@@ -145,7 +145,21 @@ the last row.
      - none
      - 0 router, 4 DRC (npc.2)
      - 1,041,755
+   * - ports buffered, scan enable repaired, and2_0 barred, repair on
+       routed wires, whole sign-off (:doc:`clock_tree_route`, Electrical
+       closure)
+     - ``c62673b``
+     - sign-off
+     - +0.427 (sign-off, ss)
+     - 0.000
+     - +0.097 at ff
+     - not kept
+     - none
+     - 0 router, 0 DRC
+     - 1,074,933
 
 The pictures in runs/images are drawn by scripts/layout_maps.py (make
 layout_images): layout.png and congestion.png from the global route of the
-placed design, final.png from the final DEF.
+placed design, final.png from the final DEF (of ``c62673b``). signoff.csv
+is written by the sign-off command itself (``make signoff
+SIGNOFF_FLAGS=--record``) with the figures of the run on ``c62673b``.

@@ -126,8 +126,8 @@ parasitics read, fillers removed, slew repair and hold repair, the changed
 nets unrouted and routed again. The router left no marker, but setup at the
 slow corner fell to -3.49 ns and, with a setup repair added, to -8.15 ns,
 because the slew repair strung buffers along the ring table's select address
-and the legalizer spread them. It was not kept, so the slew misses above stay
-open.
+and the legalizer spread them. It was not kept; the repair on routed wires
+that the flow now has sizes drivers instead (Electrical closure, below).
 
 The full sign-off run of ``17379fa`` then still found 548 pins over the slew
 limit at the slow corner, the worst the scan enable pins of the ring table's
@@ -138,9 +138,111 @@ never repaired after the clock tree stage. A trial that lifted the case
 analysis around the repair and buffered every port on the global routes
 left 157 pins over in the flow's own report and cost the candidate stage
 0.2 ns of setup (slow setup -0.196 ns after extraction), so it was not kept.
-Both misses stay open.
+Both were taken up again as below (Electrical closure).
 
 The global route estimate after the tree still shows 4,973 congested tiles,
 4.7% of the die over what detailed routing can fill, most in the strip's
 centre where the clock trees converge. The detailed router resolves all of
 it, so the global route stage now fails on gap overflow only.
+
+Electrical closure
+------------------
+
+The whole sign-off run of ``17379fa`` failed electrical (548 pins over the
+0.5 ns slew limit at the slow corner, 53 ports without a buffer of their own)
+and drc (4 markers of npc.2). Three causes were read off the layout:
+
+* The flow's timer gives no slew to a net that case analysis holds, and the
+  functional constraints hold scan_en and test_mode at 0. On the layout of
+  ``17379fa`` the flow counted 181 pins over the limit with the constraints as
+  they are and 670 with the two controls freed; 461 of sign-off's 548 were on
+  the scan enable tree. The placement and route repairs now free the controls
+  while they run, and buffer_ports gives each data port a buffer after global
+  placement.
+* Every npc.2 marker stood at the west edge of an and2_0, beside a decap,
+  buf_1 or o21ai_0 cell. Its nitride poly cut spans 0.745 to 1.900 um of the
+  row, against 0.925 to 1.475 um for decap, and the step broke the spacing
+  rule. The resizers had put in 84 of them. and2_0 is now barred in synthesis
+  and in the flow.
+* The rest lay on long nets whose detailed wires took longer ways than their
+  global routes, and on the upper nets of the ring table's gated clocks,
+  whose registers spread across the strip (up to 1.1 mm from one buffer).
+
+The trials below ran the tree, route and repair stages on one placement each.
+Counts are the flow's own, on its extraction at the slow corner with the
+scan controls freed; slack is the flow's, after extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Slow setup, fast hold (ns)
+     - Pins over 0.5 ns (clock pins)
+     - Kept
+   * - ports buffered, scan controls freed (placement of ``8d92139``'s netlist)
+     - +0.169, +0.057
+     - 446 (40)
+     - yes
+   * - the same, clock nets over 600 um buffered after the tree
+     - +0.093, +0.071
+     - 98 (16)
+     - no
+   * - the same with a 35% slew margin on the global routes
+     - -0.059, -0.077
+     - 99 (27)
+     - no
+   * - clock nets over 300 um buffered after the tree
+     - +0.395, +0.061
+     - 33 (4)
+     - for one run
+   * - the same, hold repaired after the last slew repair
+     - +0.496, +0.094
+     - 32
+     - yes
+   * - repair_design on the extracted wires of the first trial
+     - -0.822, +0.066
+     - not counted: 676 buffers, many on closed paths
+     - no
+   * - driver sizing and net splits on the extracted wires, aim 0.45 ns
+     - +0.492, +0.079
+     - 8 over 0.45 ns, worst 0.51 ns
+     - yes
+
+The full flow of ``1550bc4`` (300 um clock buffering, one repair pass on the
+routed wires) left none over 0.5 ns in the flow's count, but sign-off found
+2 pins at 0.505 ns and a port skew of 1.23 ns: buffering the clock nets after
+the tree had spread clk's latency from 3.90 to 6.22 ns at the slow corner.
+A tree built with its cells at most 300 um apart came out at 5.40 to 6.36 ns
+with 461 pins over 0.45 ns after the route. Neither was kept: the tree is
+built as before, and the repair on the routed wires (the eco stage) handles
+its long nets.
+
+The eco stage reads the extracted wires, sizes up the driver of each net over
+the limits (aiming at 0.45 ns, a tenth under the SDC's limit, for the
+difference between its extraction and sign-off's), splits with a buffer the
+nets whose drivers have no larger size, repairs hold, legalizes the changed
+cells with all others locked, routes their nets again and extracts. It runs
+twice, each pass a session of its own, because extraction drops the router's
+patches from the database in memory. On the placement of ``1550bc4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Slow setup, fast hold (ns)
+     - Pins over 0.45 ns
+   * - route stage, extracted
+     - +0.204, +0.066
+     - 280
+   * - first pass without hold repair
+     - +0.158, -0.070
+     - 15
+   * - first pass with hold repair
+     - +0.156, +0.112
+     - 14
+   * - second pass (``9527c65``)
+     - +0.161, +0.112
+     - 0
+
+clk's latency is then 2.85 to 3.37 ns at the slow corner. The sign-off
+run's figures are in :doc:`signoff_excerpts`.
