@@ -91,9 +91,8 @@ First round
        macro pins with an SDC limit that drivers meet, and a run-time Liberty
        copy without the 0.04 ns limit.
      - Sign-off electrical on the routed design: the 64 address pins reach
-       at most 0.371 ns at the slow corner against the SDC's 0.5 ns, and
-       none of them is among the check's slew misses (runs/, Sign-off
-       excerpts).
+       at most 0.344 ns at the slow corner against the SDC's 0.5 ns, and the
+       check passes (runs/, Sign-off excerpts).
    * - R9
      - A synchronous AXI reset answers writes after it is asserted, a frame in
        the first cycles after core reset is lost silently, and an asynchronous

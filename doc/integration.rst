@@ -45,6 +45,11 @@ sits in the data flow between the equalizer (west) and the LDPC decoder
 (east). AXI, status, clocks and resets are on the north edge, with the
 clocks and resets at its centre. Side pins are on met3 at a 2.72 um pitch and
 north pins on met2 at 1.84 um. Buses run from bit 0 in the order given.
+Every data input and output that switches meets a buffer of its own beside
+its pin, so the chip sees one small load on each input and one driver on each
+output; clk and axi_clk reach their trees' root buffers. The sign-off
+constraints drive the inputs from a sky130_fd_sc_hd__buf_4 and load each
+output with 10 fF.
 
 .. list-table::
    :header-rows: 1

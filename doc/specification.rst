@@ -507,7 +507,9 @@ The first synthesis gave 76,760 cells at K = 3 and 85,120 at K = 4, against
 an estimate of 38,000, so K = 3, the nearest, was set. The counts for every K
 and the cause of the excess are in runs/ (First synthesis and the choice of
 K). After the timing fixes, the cheaper LLR scaling and the shared table
-select, the netlist has 70,229 cells and 14,972 registers.
+select, the netlist had 70,229 cells and 14,972 registers. With and2_0
+barred from synthesis and layout for a layout rule (npc.2), it has 70,214
+cells and the same registers.
 
 Utilization is the standard-cell area (logic, scan flops, clock gates and
 taps, no fill or decap) over the core area less the macros and their halos.
