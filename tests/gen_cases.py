@@ -816,6 +816,17 @@ def noise(k):
         case.set_control(level + 1)
         case.frame(modcod, symbols=symbols, check=False)
 
+    # The last codeword (u = 63) of either sign, whose correlation is the
+    # last one compared, at its own HDR_MIN and one above it
+    for modcod in [0x3F, 0x7F]:
+        case.set_entry(modcod, 2, RADII[2])
+        case.pad_to(case.axi_free + 20)
+        symbols = case.draw(modcod, code=2, radii=RADII[2], amplitude=1024, snr_db=20.0)
+        level = header_peak(symbols) >> 2
+        for value in [level, level + 1]:
+            case.set_control(value)
+            case.frame(modcod, symbols=symbols, check=value == level)
+
     # A CONTROL change after the header decision acts from the next frame
     symbols = case.draw(0x5A, amplitude=900, snr_db=15.0)
     level = header_peak(symbols) >> 2
