@@ -59,6 +59,13 @@ xcheck:
 xcheck-netlist: $(SYNTH_NETLIST)
 	$(call run-xcheck,netlist $(SYNTH_NETLIST))
 
+# Proof that group 1 of the demapper never labels a candidate with bit 4
+# (a mutant of that bit changes no output); LABEL_BIT=3 is the bad input
+LABEL_BIT ?= 4
+.PHONY: prove-labels
+prove-labels:
+	scripts/prove_group_labels.sh $(LABEL_BIT)
+
 # Reference model tests
 .PHONY: test-model
 test-model:

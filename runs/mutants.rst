@@ -24,7 +24,7 @@ control logic, and the bench must catch 26 and 14 of them.
      - 26 of 30
      - 19 of 20
    * - last header codeword at its decision boundary
-     - this commit's bench (``make function-checks``)
+     - ``96a115b`` (CI and make signoff)
      - 27 of 30
      - 19 of 20
 
@@ -42,8 +42,9 @@ frame whose header is codeword 63 is misjudged. No case had sent one. The
 noise run now sends modcods 0x3F and 0x7F at their own HDR_MIN and one above
 it, and the mutant is caught.
 
-Four survivors remain, and none of them can change an output in a run that
-the bench could afford. They stand in tb/pending with the same reasons:
+Four survivors remain. One is proved to change no output; the other three
+cannot change an output in a run that the bench could afford, and stand in
+tb/pending with the same reasons:
 
 .. list-table::
    :header-rows: 1
@@ -54,9 +55,10 @@ the bench could afford. They stand in tb/pending with the same reasons:
      - needs 16,384 frames with a header error, at least 321 symbols each
        (about 5.3 million cycles); the ten runs take about 320,000
    * - label bit 4 stuck at 0 in group 1 of the demapper (draw 25)
-     - group 1 holds a ring of 4, 8 or 12 points with label base 0 or 4 in
-       every constellation code, so its labels lie in 0 to 15 and bit 4 is
-       never 1
+     - proved equivalent: group 1 holds a ring of 4, 8 or 12 points with
+       label base 0 or 4 in every constellation code, so its labels lie in 0
+       to 15, and ``make prove-labels`` proves by induction that bit 4 of
+       each of its labels is 0 from a start of zeros under any inputs
    * - slot index of the label inverted in group 2 (draw 30)
      - the only label bit that differs between the swapped slots' reads is
        bit 4, which is equal for every candidate of group 2 in each
@@ -66,9 +68,25 @@ the bench could afford. They stand in tb/pending with the same reasons:
        cycle while the decoder flushes, so the register holds the same value
        in the cycle that reads it
 
-The readings of draws 25 and 98 come from the RTL, not from a proof, and
-draw 30's from the reference model; they are listed as weaknesses of the
-bench. An induction in Yosys's sat over the whole demapper, asserting that
-group 1's label bit 4 is 0, proved its base case to eight cycles but failed
-every induction step up to that length, for want of invariants on the group's
-registers, so it proves nothing.
+The reading of draw 98 comes from the RTL and draw 30's from the reference
+model, not from a proof; they are listed as weaknesses of the bench. The
+sign-off command's own proof left draw 25 undecided within its minute, so it
+still counts as a survivor there.
+
+Proof of draw 25
+----------------
+
+``make prove-labels`` (scripts/prove_group_labels.sh, in CI) binds
+tests/formal/group_labels.sv into the demapper at K = 3: an assertion that
+bit 4 of each label that group 1's select stage holds is 0, and two supporting
+invariants (group 1's ring type is 4, 8 or 12 points; the 12-point ring has
+the window 2 - K). It frees the candidate stage's phase input, keeps only the
+logic that feeds the assertions, and runs Yosys's temporal induction from a
+start of zeros with any inputs. Its first run proved all five
+assertions with an induction of length 4, in about 50 s. The same run with
+bit 3 (``make prove-labels LABEL_BIT=3``, the bad input: 8PSK and the
+12-point ring use that bit) fails with a run from zeros of 15 cycles that sets
+it, and a run with too few steps (``MAX_STEPS=2``) fails as not proved.
+A first try over the whole demapper, without the supporting invariants and
+without cutting the logic down, proved the base case to eight cycles but
+never closed the induction.
