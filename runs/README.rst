@@ -157,9 +157,21 @@ the last row.
      - none
      - 0 router, 0 DRC
      - 1,074,933
+   * - bench sends the last header codeword; whole sign-off
+       (:doc:`signoff_excerpts`, :doc:`mutants`)
+     - ``96a115b``
+     - sign-off
+     - +0.427 (sign-off, ss)
+     - 0.000
+     - +0.097 at ff
+     - not kept
+     - none
+     - 0 router, 0 DRC
+     - 1,074,933
 
 The pictures in runs/images are drawn by scripts/layout_maps.py (make
 layout_images): layout.png and congestion.png from the global route of the
-placed design, final.png from the final DEF (of ``c62673b``). signoff.csv
-is written by the sign-off command itself (``make signoff
-SIGNOFF_FLAGS=--record``) with the figures of the run on ``c62673b``.
+placed design, final.png from the final DEF (of ``c62673b``, whose layout
+the run on ``96a115b`` rebuilt unchanged). signoff.csv is written by the
+sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``) with the
+figures of the run on ``96a115b``.

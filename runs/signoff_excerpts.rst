@@ -2,49 +2,53 @@ Sign-off excerpts
 =================
 
 Excerpts of the whole sign-off run that ``make signoff`` made on commit
-``c62673b``: every result rebuilt from the committed files, then
+``96a115b``: every result rebuilt from the committed files, then
 ``signoff run signoff/acm_backend.toml`` in both modes (func and shift) on the
 routed design, at 8 threads. The verdict is SIGNOFF PASS: 29 checks passed,
 none failed, and signoff/pending is empty. The project's own checks then ran
-in the same make signoff and all passed (79.8 minutes in all)::
+in the same make signoff and all passed (90.8 minutes in all)::
 
    SCAN SHIFT PASS: 16 chains, 14972 flops, 1177 cycles      (final netlist)
    equivalence: EQUIVALENT                                    (final netlist against the RTL, make equiv-final)
    check_x_after_reset: netlist: pass                         (synthesized netlist)
    check_floorplan: pass                                      (placed DEF; scan_en reaches all 15,109 scan enables)
 
+The layout and every figure are those of the run on ``c62673b`` before it,
+since only the bench's noise case changed: it now sends the last header
+codeword, and the mutant check catches 27 of 30 (was 26) and 19 of 20.
+
 Verdicts::
 
    N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        14 of 14 items passed, 28 s
    PASS  size         2 of 2 items passed, 33 s
-   PASS  bench        14 of 14 items passed, 36 s
-   PASS  structure    7 of 7 items passed, 132 s
-   PASS  coverage     3 of 3 items passed, 157 s
-   PASS  grid         7 of 7 items passed, 157 s
-   PASS  macros       7 of 7 items passed, 222 s
-   PASS  antenna      1 of 1 items passed, 322 s
-   PASS  crossings    4 of 4 items passed, 333 s
-   PASS  placement    4 of 4 items passed, 444 s
-   PASS  equiv        6 of 6 items passed, 491 s
-   PASS  parasitics   3 of 3 items passed, 536 s
-   PASS  electrical   19 of 19 items passed, 536 s
-   PASS  slack        45 of 45 items passed, 551 s
-   PASS  corners      12 of 12 items passed, 627 s
-   PASS  exceptions   3 of 3 items passed, 818 s
-   PASS  constrained  19 of 19 items passed, 819 s
-   PASS  clocks       16 of 16 items passed, 819 s
-   PASS  sdc          21 of 21 items passed, 820 s
-   PASS  gatesim      20 of 20 items passed, 946 s
-   PASS  power        4 of 4 items passed, 1113 s
-   PASS  routing      6 of 6 items passed, 1192 s
-   PASS  mutants      2 of 2 items passed, 1351 s
-   PASS  ir           2 of 2 items passed, 1440 s
-   PASS  lvs          10 of 10 items passed, 2588 s
-   PASS  rtl          7 of 7 items passed, 3730 s
-   PASS  drc          3 of 3 items passed, 4244 s
+   PASS  grid         7 of 7 items passed, 144 s
+   PASS  coverage     3 of 3 items passed, 155 s
+   PASS  structure    7 of 7 items passed, 158 s
+   PASS  macros       7 of 7 items passed, 257 s
+   PASS  antenna      1 of 1 items passed, 339 s
+   PASS  crossings    4 of 4 items passed, 396 s
+   PASS  placement    4 of 4 items passed, 471 s
+   PASS  equiv        6 of 6 items passed, 474 s
+   PASS  parasitics   3 of 3 items passed, 654 s
+   PASS  electrical   19 of 19 items passed, 654 s
+   PASS  slack        45 of 45 items passed, 677 s
+   PASS  corners      12 of 12 items passed, 739 s
+   PASS  gatesim      20 of 20 items passed, 1117 s
+   PASS  exceptions   3 of 3 items passed, 1150 s
+   PASS  constrained  19 of 19 items passed, 1152 s
+   PASS  clocks       16 of 16 items passed, 1153 s
+   PASS  sdc          21 of 21 items passed, 1156 s
+   PASS  routing      6 of 6 items passed, 1209 s
+   PASS  power        4 of 4 items passed, 1345 s
+   PASS  mutants      2 of 2 items passed, 1447 s
+   PASS  ir           2 of 2 items passed, 1559 s
+   PASS  lvs          10 of 10 items passed, 2617 s
+   PASS  rtl          7 of 7 items passed, 3881 s
+   PASS  drc          3 of 3 items passed, 4812 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
