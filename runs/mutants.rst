@@ -59,17 +59,26 @@ tb/pending with the same reasons:
        label base 0 or 4 in every constellation code, so its labels lie in 0
        to 15, and ``make prove-labels`` proves by induction that bit 4 of
        each of its labels is 0 from a start of zeros under any inputs
-   * - slot index of the label inverted in group 2 (draw 30)
-     - the only label bit that differs between the swapped slots' reads is
-       bit 4, which is equal for every candidate of group 2 in each
-       constellation (checked in the model for every bit, value and slot)
+   * - slot index 2 read as 3 for label bit 4 in group 2 (draw 30)
+     - the read takes slot 3 of the three-slot array, which reads 0 in
+       Verilator, so slot 2 leaves the candidates whose bit 4 is 1; in
+       32APSK and 64APSK every label of group 2 has bit 4 set and slot 2
+       never has a cosine above both other slots (the model checks all 4,096
+       phases, test_group2_slot_never_strictly_nearest), so the group's
+       winner, the lower slot on a tie, never comes from it; in the other
+       codes no label of group 2 has bit 4 set
    * - the enable of the correlation's sign register stuck at 1 (draw 98)
      - the sign is read only at the compare steps 70 to 133, which run one a
        cycle while the decoder flushes, so the register holds the same value
        in the cycle that reads it
 
 The reading of draw 98 comes from the RTL and draw 30's from the reference
-model, not from a proof; they are listed as weaknesses of the bench. The
+model, not from a proof; they are listed as weaknesses of the bench. Draw
+30's earlier reading took the mutant for a swap of slots 0 and 1; the
+mutated netlist (mutants/mutated.v of the sign-off run) shows that it moves
+slot 2's read to slot 3, outside the array, and the reading above replaces
+it. The model test has a deliberately wrong twin for the middle slot, which
+wins at most phases, so it is seen to fail. The
 sign-off command's own proof left draw 25 undecided within its minute, so it
 still counts as a survivor there.
 

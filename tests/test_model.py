@@ -403,3 +403,29 @@ def test_weak_8psk_bit_not_saturated(K):
 def test_weak_8psk_bit_saturates_without_idle_groups(monkeypatch):
     monkeypatch.setitem(model.GROUPS, 1, [(0, 0), None, None, None])
     assert abs(weak_8psk_llr(4) - 2) <= 1
+
+
+# Group 2 of 32APSK and 64APSK: every label has bit 4 set, and the last slot
+# never has a cosine above both others, so the group's winner for bit 4 = 1
+# never comes from it (the demapper takes the lower slot on a tie)
+def strict_winner_phases(code, group, slot, K=3):
+    phases = []
+    for phi in range(4096):
+        cosines = [entry[4] for entry in model.candidate_slots(phi, code, K) if entry[0] == group]
+        if all(cosines[slot] > value for t, value in enumerate(cosines) if t != slot):
+            phases.append(phi)
+    return phases
+
+
+@pytest.mark.parametrize("code", [3, 4])
+@pytest.mark.parametrize("slot", [2, pytest.param(1, marks=wrong("the middle slot is the nearest at most phases"))])
+def test_group2_slot_never_strictly_nearest(code, slot):
+    ring, _ = model.GROUPS[code][2]
+    assert all((label >> 4) & 1 for label in model._RING_LABELS[code, ring])
+    assert strict_winner_phases(code, 2, slot) == []
+
+
+def test_group2_bit4_clear_below_32apsk():
+    for code in (0, 1, 2):
+        ring, _ = model.GROUPS[code][2]
+        assert not any((label >> 4) & 1 for label in model._RING_LABELS[code, ring])
