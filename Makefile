@@ -59,12 +59,17 @@ xcheck:
 xcheck-netlist: $(SYNTH_NETLIST)
 	$(call run-xcheck,netlist $(SYNTH_NETLIST))
 
-# Proof that group 1 of the demapper never labels a candidate with bit 4
-# (a mutant of that bit changes no output); LABEL_BIT=3 is the bad input
-LABEL_BIT ?= 4
-.PHONY: prove-labels
+# Proofs that two surviving mutants change no output: group 1 of the
+# demapper never labels a candidate with bit 4, and the header decoder reads
+# its correlation's sign only after a step. BAD=1 runs each one's bad input,
+# which must fail.
+BAD ?=
+.PHONY: prove-labels prove-sign
 prove-labels:
-	scripts/prove_group_labels.sh $(LABEL_BIT)
+	scripts/prove_invariants.sh labels $(if $(BAD),bad)
+
+prove-sign:
+	scripts/prove_invariants.sh sign $(if $(BAD),bad)
 
 # Reference model tests
 .PHONY: test-model

@@ -42,7 +42,7 @@ frame whose header is codeword 63 is misjudged. No case had sent one. The
 noise run now sends modcods 0x3F and 0x7F at their own HDR_MIN and one above
 it, and the mutant is caught.
 
-Four survivors remain. One is proved to change no output; the other three
+Four survivors remain. Two are proved to change no output; the other two
 cannot change an output in a run that the bench could afford, and stand in
 tb/pending with the same reasons:
 
@@ -68,34 +68,48 @@ tb/pending with the same reasons:
        winner, the lower slot on a tie, never comes from it; in the other
        codes no label of group 2 has bit 4 set
    * - the enable of the correlation's sign register stuck at 1 (draw 98)
-     - the sign is read only at the compare steps 70 to 133, which run one a
-       cycle while the decoder flushes, so the register holds the same value
-       in the cycle that reads it
+     - proved equivalent: the sign is read only where compare is 1, and
+       ``make prove-sign`` proves that the cycle before each such cycle
+       advanced the transform, so the register holds the same value there
+       whether or not it loads in other cycles
 
-The reading of draw 98 comes from the RTL and draw 30's from the reference
-model, not from a proof; they are listed as weaknesses of the bench. Draw
-30's earlier reading took the mutant for a swap of slots 0 and 1; the
-mutated netlist (mutants/mutated.v of the sign-off run) shows that it moves
-slot 2's read to slot 3, outside the array, and the reading above replaces
-it. The model test has a deliberately wrong twin for the middle slot, which
-wins at most phases, so it is seen to fail. The
-sign-off command's own proof left draw 25 undecided within its minute, so it
-still counts as a survivor there.
+Draw 30's reading comes from the reference model, not from a proof, and is
+listed as a weakness of the bench. Its earlier reading took the mutant for a
+swap of slots 0 and 1; the mutated netlist (mutants/mutated.v of the sign-off
+run) shows that it moves slot 2's read to slot 3, outside the array, and the
+reading above replaces it. The model test has a deliberately wrong twin for
+the middle slot, which wins at most phases, so it is seen to fail. The
+sign-off command's own proof left draws 25 and 98 undecided within its
+minute, so they still count as survivors there.
 
-Proof of draw 25
-----------------
+Proofs of draws 25 and 98
+-------------------------
 
-``make prove-labels`` (scripts/prove_group_labels.sh, in CI) binds
-tests/formal/group_labels.sv into the demapper at K = 3: an assertion that
-bit 4 of each label that group 1's select stage holds is 0, and two supporting
-invariants (group 1's ring type is 4, 8 or 12 points; the 12-point ring has
-the window 2 - K). It frees the candidate stage's phase input, keeps only the
-logic that feeds the assertions, and runs Yosys's temporal induction from a
-start of zeros with any inputs. Its first run proved all five
-assertions with an induction of length 4, in about 50 s. The same run with
-bit 3 (``make prove-labels LABEL_BIT=3``, the bad input: 8PSK and the
-12-point ring use that bit) fails with a run from zeros of 15 cycles that sets
-it, and a run with too few steps (``MAX_STEPS=2``) fails as not proved.
+scripts/prove_invariants.sh binds a harness into the RTL, keeps only the
+logic that feeds its assertions, and runs Yosys's temporal induction from a
+start of zeros with any inputs; it passes only where the induction step is
+proven. Both proofs run in CI (``make prove-labels prove-sign``), and
+``BAD=1`` runs each one's bad input.
+
+``make prove-labels`` binds tests/formal/group_labels.sv into the demapper at
+K = 3: an assertion that bit 4 of each label that group 1's select stage
+holds is 0, and two supporting invariants (group 1's ring type is 4, 8 or 12
+points; the 12-point ring has the window 2 - K). The candidate stage's phase
+input is cut free. Its first run proved all five assertions with an
+induction of length 4, in about 50 s. The bad input asserts bit 3 (8PSK and
+the 12-point ring use it) and fails with a run from zeros of 15 cycles that
+sets it; a run with too few steps (``MAX_STEPS=2``) fails as not proved.
 A first try over the whole demapper, without the supporting invariants and
 without cutting the logic down, proved the base case to eight cycles but
 never closed the induction.
+
+``make prove-sign`` binds tests/formal/sign_enable.sv into acm_backend: an
+assertion that the header decoder's compare is 1 only in a cycle after one
+that advanced the transform, with supporting invariants that tie the
+decoder's step count and flush to the symbol input's index and open frame.
+Its first run proved all six with an induction of length 2, in about a
+minute. The bad input claims the same of every step, and the first header
+symbol of a run from zeros breaks it in 2 cycles; ``MAX_STEPS=1`` fails as
+not proved. With that assertion, the register loads in every cycle that
+reads it in both designs, from the same transform, so the best sign and the
+decoded modcod are equal.

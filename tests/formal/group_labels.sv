@@ -1,6 +1,6 @@
 // Proof harness: group 1 of the demapper never labels a candidate with bit 4
 //
-// Bound into soft_demapper (K = 3) by scripts/prove_group_labels.sh, which
+// Bound into soft_demapper (K = 3) by scripts/prove_invariants.sh, which
 // proves every assertion below by induction from a start of zeros with any
 // inputs. LABEL_BIT selects the label bit (4 by default); the script's bad
 // input sets it to 3, which group 1's 8PSK and 12-point rings do use.
