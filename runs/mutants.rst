@@ -110,6 +110,11 @@ decoder's step count and flush to the symbol input's index and open frame.
 Its first run proved all six with an induction of length 2, in about a
 minute. The bad input claims the same of every step, and the first header
 symbol of a run from zeros breaks it in 2 cycles; ``MAX_STEPS=1`` fails as
-not proved. With that assertion, the register loads in every cycle that
-reads it in both designs, from the same transform, so the best sign and the
-decoded modcod are equal.
+not proved. With that assertion, both designs load the register in the
+cycle before each cycle that reads it, from the same transform, so the best
+sign and the decoded modcod are equal.
+
+Both proofs take the asynchronous resets as acting at clock edges (Yosys's
+async2sync) and leave out every register that does not feed an assertion;
+the SRAM and the clock gate cell stand in the sign proof's sources only so
+that the top can be read, and no assertion depends on them.
