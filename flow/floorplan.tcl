@@ -72,7 +72,7 @@ foreach inst $strip_cells {
 }
 puts [format "floorplan: AXI strip cell area with scan flops %.0f um2" $strip_area]
 
-# Size the core from the bank rows and the utilization target
+# Take the frozen core outline
 set site NULL
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -86,21 +86,20 @@ set row_height [microns [$site getHeight]]
 set gap [snap_up $::env(MACRO_GAP) $site_width]
 set clearance [snap_up $::env(MACRO_CLEARANCE) $site_width]
 set keepout $::env(CHANNEL_KEEPOUT)
-set ratio $::env(CORE_WIDTH_RATIO)
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set tap_share [expr {$site_width / (2.0 * $::env(TAP_DISTANCE))}]
 
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set row_count [expr {round($core_height / $row_height)}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height - $row_count * $row_height) > 1e-6} {
+  error "core $core_width x $core_height um is off the site grid"
+}
 set row_width [expr {4 * [snap_up $macro_width $site_width] + 3 * $gap + 2 * $clearance}]
-set fixed_area [expr {8 * $macro_width * $macro_height + 2 * (3 * $gap + 2 * $clearance) * $macro_height}]
-set base_needed [expr {$cell_area / ($utilization - $tap_share)}]
-set c [expr {$fixed_area + $base_needed}]
-set k [expr {2.0 * $keepout}]
-set width_needed [expr {$ratio * ($k + sqrt($k * $k + 4.0 * $c / $ratio)) / 2.0}]
-set core_width [snap_up [expr {max($row_width, $width_needed)}] $site_width]
-set row_count [expr {round($core_width / $ratio / $row_height)}]
-set core_height [expr {$row_count * $row_height}]
-puts [format "floorplan: rows need %.2f um, 46%% outline needs %.2f um, core %.2f x %.2f um" \
-  $row_width $width_needed $core_width $core_height]
+if {$core_width < $row_width} {
+  error [format "core width %.2f um is under the %.2f um that the bank rows need" $core_width $row_width]
+}
+puts [format "floorplan: rows need %.2f um, core %.2f x %.2f um" $row_width $core_width $core_height]
 
 # Keep each bank row's top edge 0.8 to 1.5 um above a global routing tile
 # boundary (15 met2 pitches). Edges 2 to 4 um above one leave a row of
@@ -158,6 +157,10 @@ initialize_floorplan \
   -core_area [list $core_lx $core_ly $core_ux $core_uy] \
   -site $::env(PLACE_SITE)
 source $::env(PLATFORM_DIR)/make_tracks.tcl
+set die_area [expr {($core_ux + $margin_x) * ($core_uy + $margin_y)}]
+if {$die_area > $::env(DIE_AREA_MAX)} {
+  error [format "die area %.0f um2 is over the outline goal of %s um2" $die_area $::env(DIE_AREA_MAX)]
+}
 
 # Place the banks
 # North row faces port 0 south, south row faces it north. Mirrored pairs
@@ -369,8 +372,8 @@ foreach inst [$block getInsts] {
 }
 set halo_area [expr {2 * (3 * $gap + 2 * $clearance) * $macro_height + 2 * $keepout * $core_width}]
 set base [expr {$core_width * $core_height - 8 * $macro_width * $macro_height - $halo_area}]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f %.2f)" \
-  [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}] $core_width $core_height $core_lx $core_ly]
+puts [format "floorplan: die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um at (%.2f %.2f)" \
+  [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}] $die_area $core_width $core_height $core_lx $core_ly]
 puts [format "floorplan: north row at y %.2f, south row at y %.2f, gaps %.2f um, clearances %.2f um" \
   $north_y $core_ly $gap $clearance]
 puts [format "floorplan: utilization %.1f%% (cells %.0f, taps %.0f, base %.0f um2)" \

@@ -22,10 +22,14 @@ export LOG_DIR = $(PNR_DIR)/logs
 export DONT_USE_CELLS = *probe* *lpflow* sky130_fd_sc_hd__and2_0
 
 # Floorplan
-export CORE_UTILIZATION = 46
-export UTILIZATION_ROOM = 12
-export CORE_WIDTH_RATIO = 1.5
+# The outline was frozen at RTL freeze: a 1.5:1 core sized for 46% utilization
+# of the cells with their scan flops. The die must stay under the outline goal.
+export CORE_WIDTH = 2330.36
+export CORE_HEIGHT = 1553.12
 export CORE_MARGIN = 10
+export DIE_AREA_MAX = 3702000
+# Utilization that placement and repair may reach in the frozen outline
+export UTILIZATION_MAX = 58
 export PLACE_SITE = unithd
 # The rows leave spare width beside them, so the gaps take 80 um of it. At
 # 40 um the mouths of the gaps overflowed where the strip's nets enter them.

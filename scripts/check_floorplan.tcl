@@ -49,9 +49,16 @@ set macro_width [um [$macro getWidth]]
 set macro_height [um [$macro getHeight]]
 
 # Check the outline
-set ratio [expr {$core_width / $core_height}]
-if {abs($ratio - $::env(CORE_WIDTH_RATIO)) > 0.01} {
-  fail [format "core is %.2f x %.2f um, ratio %.3f instead of %s" $core_width $core_height $ratio $::env(CORE_WIDTH_RATIO)]
+# The core must keep the frozen dimensions, and the die the outline goal.
+if {abs($core_width - $::env(CORE_WIDTH)) > 0.001 || abs($core_height - $::env(CORE_HEIGHT)) > 0.001} {
+  fail [format "core is %.2f x %.2f um, the frozen outline is %s x %s um" \
+    $core_width $core_height $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+puts [format "check_floorplan: die %.2f x %.2f um, %.0f um2 (goal at most %s)" \
+  [um [$die dx]] [um [$die dy]] $die_area $::env(DIE_AREA_MAX)]
+if {$die_area > $::env(DIE_AREA_MAX)} {
+  fail [format "die area %.0f um2 is over the outline goal of %s um2" $die_area $::env(DIE_AREA_MAX)]
 }
 set gap [expr {ceil($::env(MACRO_GAP) / $site_width - 1e-9) * $site_width}]
 set clearance [expr {ceil($::env(MACRO_CLEARANCE) / $site_width - 1e-9) * $site_width}]
@@ -235,13 +242,9 @@ if {$strip_region eq "NULL" || $strip_group eq "NULL"} {
 set halo_area [expr {2 * (3 * $gap + 2 * $clearance) * $macro_height + 2 * $::env(CHANNEL_KEEPOUT) * $core_width}]
 set base [expr {$core_width * $core_height - 8 * $macro_width * $macro_height - $halo_area}]
 set utilization [expr {100.0 * $cell_area / $base}]
-set target $::env(CORE_UTILIZATION)
-puts [format "check_floorplan: utilization %.1f%% of %.0f um2 (target %s%%)" $utilization $base $target]
-if {$utilization > $target + $::env(UTILIZATION_ROOM)} {
-  fail [format "utilization %.1f%% is over %s%% plus %s points for repair" $utilization $target $::env(UTILIZATION_ROOM)]
-}
-if {$core_width > $row_width + $site_width && $utilization < $target - 0.5} {
-  fail [format "utilization %.1f%% is under %s%%, so the outline is larger than the target needs" $utilization $target]
+puts [format "check_floorplan: utilization %.1f%% of %.0f um2 (at most %s%%)" $utilization $base $::env(UTILIZATION_MAX)]
+if {$utilization > $::env(UTILIZATION_MAX)} {
+  fail [format "utilization %.1f%% is over the %s%% that the frozen outline allows" $utilization $::env(UTILIZATION_MAX)]
 }
 
 # Check the pin sides
