@@ -93,7 +93,7 @@ $(PNR_DIR)/2_scan.odb: flow/scan_replace.tcl $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_pdn.odb: flow/pdn.tcl $(PNR_DIR)/2_scan.odb
 	$(call pnr_stage,3_pdn,pdn)
 
-$(PNR_DIR)/4_place.odb: flow/place.tcl flow/demapper_stages.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_pdn.odb
+$(PNR_DIR)/4_place.odb: flow/place.tcl flow/read_registers.tcl flow/demapper_stages.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_pdn.odb
 	$(call pnr_stage,4_place,place)
 
 $(PNR_DIR)/5_grt.odb: flow/grt.tcl $(PNR_DIR)/4_place.odb

@@ -51,6 +51,9 @@ foreach {stage sites} $::env(DEMAPPER_PADDING) {
   puts "place: $sites sites of padding each side of [llength $names] $stage cells"
 }
 
+# Fix the bank read registers beside their banks
+source [file join [file dirname [info script]] read_registers.tcl]
+
 # Spread the cells
 # The ring table in the strip and the demapper's LLR stage in the channel
 # need far more wire than their cell area suggests. The placer swells cells
@@ -67,6 +70,16 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
   -routability_max_density $::env(ROUTABILITY_MAX_DENSITY) \
   -routability_max_inflation_ratio $::env(ROUTABILITY_MAX_INFLATION) \
   -keep_resize_below_overflow 0
+
+# Release the read registers to legalization and repair
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "place: $released read register cells released"
 
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
