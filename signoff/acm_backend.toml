@@ -129,5 +129,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Density rules of the kit, read after fill
+[decks]
+density = true
+
 [power]
 workload = "test=workload,verilator+error+limit+1000"
