@@ -80,6 +80,16 @@ $(PNR_DIR)/final.gds: scripts/merge_gds.py $(PNR_DIR)/final.def
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --out $@ \
 	  2>&1 | tee $(LOG_DIR)/9_gds.log
 
+# Clock tree and read path reports, one session for each corner
+.PHONY: corner_reports
+corner_reports: $(foreach corner,slow typical fast,$(REPORTS_DIR)/corner_$(corner).rpt)
+
+$(REPORTS_DIR)/corner_%.rpt: flow/report_corner.tcl $(PNR_DIR)/final.odb
+	@mkdir -p $(LOG_DIR)
+	@echo "layout: $* corner report"
+	CLOCK_CORNER=$* CLOCK_LIB_FILES="$(VIEW_LIBS_$*)" CLOCK_RCX_RULES=$(VIEW_RCX_$*) \
+	  bash -o pipefail -c '$(PNR) flow/report_corner.tcl 2>&1 | tee $(LOG_DIR)/11_corner_$*.log'
+
 # Hand-off views
 VIEW_DIR := $(PNR_DIR)/views
 export VIEW_DIR
