@@ -18,6 +18,12 @@ export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SLEW = 0.16
 export CTS_MAX_SKEW = 0.15
 export CTS_NDR = root_only
+# CLOCK_TRUNK=1 builds clk's trunk down the middle gap and along the channel
+# before the trees. The builder then builds each tree under the trunk alone,
+# unbalanced against the others, and the run on the same placement came out
+# worse than its own tree (runs/, Closure), so the builder's tree is kept.
+export CLOCK_TRUNK ?= 0
+export CLOCK_TRUNK_BUF = sky130_fd_sc_hd__clkbuf_16
 # Hold is repaired 0.1 ns past zero at the fast corner, because placed-wire
 # estimates read hold better than the extracted layout does.
 export HOLD_SLACK_MARGIN = 0.1
@@ -55,7 +61,7 @@ eco: $(PNR_DIR)/7_eco2.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/backend_common.tcl $(PNR_DIR)/4_place.odb
+$(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/clock_trunk.tcl flow/backend_common.tcl $(PNR_DIR)/4_place.odb
 	$(call pnr_stage,6_cts,cts)
 
 $(PNR_DIR)/7_route.odb: flow/route.tcl flow/backend_common.tcl $(PNR_DIR)/6_cts.odb

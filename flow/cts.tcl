@@ -45,9 +45,15 @@ odb::dbRegion_destroy [$block findRegion axi_strip]
 # its registers. The slew aim at the slow corner keeps the clock pins' edges
 # under 150 ps at the typical one.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set tree_options [list -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR)]
+if {$::env(CLOCK_TRUNK)} {
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+  detailed_placement
+  lappend tree_options -clk_nets $trunk_nets
+}
 puts "cts: clock_tree_synthesis"
-clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
-  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR)
+clock_tree_synthesis {*}$tree_options
 report_cts -out_file $reports/6_cts_tree.rpt
 
 # Legalize the tree
