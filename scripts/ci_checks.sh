@@ -4,12 +4,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+steps=(model function synthesis no-512 equivalence-synth four-state proofs placement floorplan
+  scan-shift no-512-placed equivalence-placed early four-state-netlist)
 
-# Run one step, keep its log, count the result
+# Clear the results of an earlier run
+mkdir -p build/ci
+rm -f build/ci/*.result
+
+# Run one step, keep its log and its result
 step() {
   local name=$1
   shift
@@ -17,18 +19,23 @@ step() {
   local start=$SECONDS
   echo "ci: $name ..."
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "passed $((SECONDS - start))" > "build/ci/$name.result"
     echo "ci: $name passed ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/  | /'
+    echo "FAILED $((SECONDS - start))" > "build/ci/$name.result"
+    echo "ci: $name FAILED ($((SECONDS - start)) s)"
   fi
 }
 
+# Start the sign-off source checks beside the other steps
+# They need no build result and take longest, mostly in the mutant runs. Each
+# side runs one tool at a time with THREADS (4) threads, or two single-threaded
+# proofs, so the run stays within 8 threads.
+step function make function-checks &
+function_pid=$!
+
+# Run the other steps in order
 step model make test-model
-step function make function-checks
 step synthesis make synth
 step no-512 make check-no512-synth
 step equivalence-synth make equiv-synth
@@ -41,6 +48,29 @@ step no-512-placed make check-no512
 step equivalence-placed make equiv-placed
 step early make early
 step four-state-netlist make xcheck-netlist
+
+wait "$function_pid"
+
+# Count the results
+# A step that left no result counts as failed.
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+  result=
+  seconds=
+  if [ -r "build/ci/$name.result" ]; then
+    read -r result seconds < "build/ci/$name.result"
+  fi
+  if [ "$result" = passed ]; then
+    passed=$((passed + 1))
+    continue
+  fi
+  failed=$((failed + 1))
+  failures+=("$name")
+  echo "ci: $name FAILED (${seconds:-no result}${seconds:+ s}), last lines of build/ci/$name.log:"
+  tail -n 25 "build/ci/$name.log" 2>/dev/null | sed 's/^/  | /'
+done
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
