@@ -93,7 +93,7 @@ MODEL_SDC := $(VIEW_DIR)/model/acm_backend_func.sdc
 
 VIEWS := $(VIEW_DIR)/acm_backend.gds $(VIEW_DIR)/acm_backend.lef $(VIEW_DIR)/acm_backend.v \
   $(foreach corner,slow typical fast,$(VIEW_DIR)/acm_backend_$(corner).lib $(VIEW_DIR)/acm_backend_$(corner).spef) \
-  $(VIEW_DIR)/acm_backend_func.sdc $(VIEW_DIR)/acm_backend_shift.sdc
+  $(VIEW_DIR)/acm_backend_func.sdc $(VIEW_DIR)/acm_backend_shift.sdc $(VIEW_DIR)/acm_backend_pins.csv
 
 views: $(VIEWS)
 
@@ -109,6 +109,12 @@ $(VIEW_DIR)/acm_backend.lef: flow/view_abstract.tcl $(PNR_DIR)/final.odb
 	@mkdir -p $(@D) $(LOG_DIR)
 	@echo "layout: LEF abstract"
 	bash -o pipefail -c '$(PNR) flow/view_abstract.tcl 2>&1 | tee $(LOG_DIR)/10_view_lef.log'
+
+# Pin order for the neighbours' floorplans
+$(VIEW_DIR)/acm_backend_pins.csv: flow/view_pins.tcl $(PNR_DIR)/final.odb
+	@mkdir -p $(@D) $(LOG_DIR)
+	@echo "layout: pin order"
+	bash -o pipefail -c '$(PNR) flow/view_pins.tcl 2>&1 | tee $(LOG_DIR)/10_view_pins.log'
 
 # Functional constraints without port drivers, for the timing models
 $(MODEL_SDC): $(FUNC_SDC) $(COMMON_SDC)
