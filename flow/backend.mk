@@ -95,7 +95,11 @@ VIEWS := $(VIEW_DIR)/acm_backend.gds $(VIEW_DIR)/acm_backend.lef $(VIEW_DIR)/acm
   $(foreach corner,slow typical fast,$(VIEW_DIR)/acm_backend_$(corner).lib $(VIEW_DIR)/acm_backend_$(corner).spef) \
   $(VIEW_DIR)/acm_backend_func.sdc $(VIEW_DIR)/acm_backend_shift.sdc $(VIEW_DIR)/acm_backend_pins.csv
 
-views: $(VIEWS)
+views: $(VIEWS) $(VIEW_DIR)/SHA256SUMS
+
+# The view writers put their own release on the first line. It is dropped, so that a rebuild
+# with another release still equals the committed views.
+drop-release = sed -i '1{/generated-by: /d}' $(1)
 
 $(VIEW_DIR)/acm_backend.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -109,6 +113,7 @@ $(VIEW_DIR)/acm_backend.lef: flow/view_abstract.tcl $(PNR_DIR)/final.odb
 	@mkdir -p $(@D) $(LOG_DIR)
 	@echo "layout: LEF abstract"
 	bash -o pipefail -c '$(PNR) flow/view_abstract.tcl 2>&1 | tee $(LOG_DIR)/10_view_lef.log'
+	$(call drop-release,$@)
 
 # Pin order for the neighbours' floorplans
 $(VIEW_DIR)/acm_backend_pins.csv: flow/view_pins.tcl $(PNR_DIR)/final.odb
@@ -128,12 +133,21 @@ $(VIEW_DIR)/acm_backend_%.lib $(VIEW_DIR)/acm_backend_%.spef: flow/view_timing.t
 	@echo "layout: $* timing view"
 	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_RCX_RULES=$(VIEW_RCX_$*) MODEL_SDC=$(MODEL_SDC) \
 	  bash -o pipefail -c '$(PNR) flow/view_timing.tcl 2>&1 | tee $(LOG_DIR)/10_view_$*.log'
+	$(call drop-release,$(VIEW_DIR)/acm_backend_$*.lib)
 
 # One session for each mode
 $(VIEW_DIR)/acm_backend_%.sdc: flow/view_sdc.tcl $(PNR_DIR)/final.odb constraints/acm_backend_%.sdc $(COMMON_SDC)
 	@mkdir -p $(@D) $(LOG_DIR)
 	@echo "layout: $* constraints"
 	VIEW_MODE=$* bash -o pipefail -c '$(PNR) flow/view_sdc.tcl 2>&1 | tee $(LOG_DIR)/10_view_$*_sdc.log'
+	$(call drop-release,$@)
+
+# Checksums of the views that are not committed
+SUMMED_VIEWS := acm_backend.gds acm_backend.v $(foreach corner,slow typical fast,acm_backend_$(corner).spef)
+
+$(VIEW_DIR)/SHA256SUMS: $(addprefix $(VIEW_DIR)/,$(SUMMED_VIEWS))
+	@echo "layout: view checksums"
+	cd $(VIEW_DIR) && sha256sum $(SUMMED_VIEWS) > SHA256SUMS
 
 # Sign-off
 # Every result is made again from the committed files, then the sign-off
