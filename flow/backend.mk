@@ -149,6 +149,18 @@ $(VIEW_DIR)/SHA256SUMS: $(addprefix $(VIEW_DIR)/,$(SUMMED_VIEWS))
 	@echo "layout: view checksums"
 	cd $(VIEW_DIR) && sha256sum $(SUMMED_VIEWS) > SHA256SUMS
 
+# Committed copies of the text views and the checksums
+# The sign-off command compares each copy with the built view, so run this after every change
+# to the layout and commit views/ with it.
+COMMITTED_VIEWS := acm_backend.lef $(foreach corner,slow typical fast,acm_backend_$(corner).lib) \
+  acm_backend_func.sdc acm_backend_shift.sdc acm_backend_pins.csv SHA256SUMS
+
+.PHONY: views-commit
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/
+	@echo "views: copied $(words $(COMMITTED_VIEWS)) files to views/"
+
 # Sign-off
 # Every result is made again from the committed files, then the sign-off
 # command and the project's own checks run. Each runs even if one before it

@@ -70,6 +70,38 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# Committed views
+# make views-commit copies these from the build. The GDS, netlist and SPEF are
+# not committed, and their checksums are not compared because the GDS records
+# the time of its merge.
+[[rebuilt]]
+committed = "views/acm_backend.lef"
+built = "build/pnr/views/acm_backend.lef"
+
+[[rebuilt]]
+committed = "views/acm_backend_slow.lib"
+built = "build/pnr/views/acm_backend_slow.lib"
+
+[[rebuilt]]
+committed = "views/acm_backend_typical.lib"
+built = "build/pnr/views/acm_backend_typical.lib"
+
+[[rebuilt]]
+committed = "views/acm_backend_fast.lib"
+built = "build/pnr/views/acm_backend_fast.lib"
+
+[[rebuilt]]
+committed = "views/acm_backend_func.sdc"
+built = "build/pnr/views/acm_backend_func.sdc"
+
+[[rebuilt]]
+committed = "views/acm_backend_shift.sdc"
+built = "build/pnr/views/acm_backend_shift.sdc"
+
+[[rebuilt]]
+committed = "views/acm_backend_pins.csv"
+built = "build/pnr/views/acm_backend_pins.csv"
+
 # Frame buffer banks
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
