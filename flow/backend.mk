@@ -162,7 +162,7 @@ views-commit: views
 	@echo "views: copied $(words $(COMMITTED_VIEWS)) files to views/"
 
 # Sign-off
-# Every result is made again from the committed files, then the sign-off
+# Every result and view is made again from the committed files, then the sign-off
 # command and the project's own checks run. Each runs even if one before it
 # failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -172,6 +172,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) -B $(PNR_DIR)/final.gds
+	$(MAKE) views
 	status=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)" \
 	    "$(MAKE) scan-shift NETLIST=$(PNR_DIR)/final.v" "$(MAKE) equiv-final" \
