@@ -161,6 +161,35 @@ views-commit: views
 	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/
 	@echo "views: copied $(words $(COMMITTED_VIEWS)) files to views/"
 
+# View check
+# Each corner's flat run and chip-level run have a session of their own. BAD=1 checks a copy of
+# the slow model with one output's clock-to-output delays scaled by 1.1, which must fail.
+VIEW_CHECK_DIR := build/check_views
+VIEW_CHECK_TOLERANCE := 0.020
+VIEW_CHECK_CORNERS := $(if $(BAD),slow,slow typical fast)
+VIEW_CHECK_BAD_PIN := $(if $(BAD),m_axis_llr_tdata[3])
+CELL_LIB_slow := $(CELL_LIB_SLOW)
+CELL_LIB_typical := $(CELL_LIB_TYPICAL)
+CELL_LIB_fast := $(CELL_LIB_FAST)
+
+define check-corner
+( export CHECK_CORNER=$(1) CHECK_DIR=$(VIEW_CHECK_DIR) CHECK_SDC=$(FUNC_SDC) CHECK_TOP=tests/views/view_top.v \
+    CHECK_LIBS="$(VIEW_LIBS_$(1))" CHECK_CELL_LIBS="$(CELL_LIB_$(1))" \
+    CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) CHECK_BAD_PIN="$(VIEW_CHECK_BAD_PIN)"; \
+  sta -threads $(THREADS) -no_splash -exit scripts/check_views_flat.tcl 2>&1 | tee $(VIEW_CHECK_DIR)/flat_$(1).log && \
+  openroad -threads $(THREADS) -no_splash -exit scripts/check_views.tcl 2>&1 | tee $(VIEW_CHECK_DIR)/chip_$(1).log )
+endef
+
+.PHONY: check-views
+check-views: scripts/check_views_flat.tcl scripts/check_views.tcl tests/views/view_top.v \
+  $(VIEW_DIR)/acm_backend.v $(VIEW_DIR)/acm_backend.lef \
+  $(foreach corner,slow typical fast,$(VIEW_DIR)/acm_backend_$(corner).lib $(VIEW_DIR)/acm_backend_$(corner).spef)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	status=0; \
+	$(foreach corner,$(VIEW_CHECK_CORNERS),$(call check-corner,$(corner)) || status=1;) \
+	if [ $$status -ne 0 ]; then echo "check_views: FAILED"; fi; \
+	exit $$status
+
 # Sign-off
 # Every result and view is made again from the committed files, then the sign-off
 # command and the project's own checks run. Each runs even if one before it
@@ -176,7 +205,7 @@ signoff:
 	status=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)" \
 	    "$(MAKE) scan-shift NETLIST=$(PNR_DIR)/final.v" "$(MAKE) equiv-final" \
-	    "$(MAKE) xcheck-netlist" "$(MAKE) check_floorplan"; do \
+	    "$(MAKE) xcheck-netlist" "$(MAKE) check_floorplan" "$(MAKE) check-views"; do \
 	  echo "signoff: $$step"; \
 	  if ! $$step; then echo "signoff: FAILED $$step"; status=1; fi; \
 	done; \
