@@ -81,6 +81,9 @@ output with 10 fF.
        ``status_frame_aborted``, ``status_header_error``,
        ``status_modcod[0:6]``, ``status_frame[0:7]``
 
+The pin order file (Hand-off views) gives the layer, centre and place along
+its edge of every pin, for your floorplan scripts.
+
 Scan
 ----
 
@@ -138,11 +141,110 @@ database.
      - parasitics extracted with the maximum, nominal and minimum rules
    * - ``acm_backend_func.sdc``, ``acm_backend_shift.sdc``
      - the constraints of each mode as the timer reads them after the tree
+   * - ``acm_backend_pins.csv``
+     - the pin order file, one row for each pin shape
+   * - ``SHA256SUMS``
+     - checksums of the GDS, the netlist and the three SPEF files
 
 The timing models are written from constraints without the port drivers,
 because a driver in the model would be counted again at the chip level. The
 bank macros' own timing is typical only, so every figure through them is an
 estimate.
+
+The models' delay arcs (clock to output) carry no on-chip variation, while
+their setup and hold values already include it. Time the block at the chip
+level with the same 5% cell delay derate as the block's constraints, applied
+to cell delays and not to checks, or its outputs will look faster than they
+are.
+
+Committed views
+~~~~~~~~~~~~~~~
+
+The folder views/ at the top of the repository holds copies of the text views
+(the LEF abstract, the three Liberty models, the two SDC files and the pin
+order file) and SHA256SUMS. The GDS, netlist and SPEF are not committed, and
+SHA256SUMS records which of them were built with the committed views.
+
+After every change to the layout, run ``make views-commit``, which builds the
+views and copies them into views/, and commit views/ with the change. The
+sign-off command compares each committed text view with the one built from
+the layout and fails if they differ. The views carry no date, path or tool
+release, so the same layout gives the same files. Note that the GDS records
+the time of its merge, so its checksum changes with every merge even when the
+layout does not.
+
+Pin order file
+~~~~~~~~~~~~~~
+
+``acm_backend_pins.csv`` is written from the final database. It has a header
+line and one row for each pin shape, so the supply ports have a row for each
+of their met5 pins. Coordinates are in the block's own frame, with the die's
+lower-left corner at the origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``name``
+     - port name, with the bit index of a bus (``s_axis_sym_tdata[3]``)
+   * - ``direction``
+     - ``input``, ``output`` or ``inout``
+   * - ``use``
+     - ``signal``, ``power`` or ``ground``
+   * - ``edge``
+     - ``north``, ``east``, ``south`` or ``west``, the die edge that the pin
+       touches
+   * - ``layer``
+     - metal layer of the pin
+   * - ``x_um``, ``y_um``
+     - centre of the pin, in um
+   * - ``order``
+     - position along the edge, from 1. The north and south edges count from
+       the west end, the east and west edges from the south end.
+
+``make views`` fails, and writes no file, if a port has no pin or a pin does
+not lie on exactly one die edge.
+
+View check
+~~~~~~~~~~
+
+``make check-views`` checks the Liberty models and the LEF abstract against
+the final netlist at the slow, typical and fast corners. For each corner it
+runs two sessions:
+
+* a flat run of the final netlist with that corner's SPEF, under the block's
+  functional constraints;
+* a chip-level run of a small top (tests/views/view_top.v) that holds one
+  instance of the block as its LEF abstract and that corner's model, under
+  the same constraints, so its ports have the same drivers, loads and
+  budgets.
+
+It prints the setup and hold slack of every port in both runs and their
+difference, with the logs in build/check_views/. It fails if a port is
+missing from the netlist, the model, the abstract or the top, if a slack is
+timed in one run only, or if any slack differs by more than 20 ps.
+
+The tolerance is 20 ps because the model stores each arc as a table over
+input slew and load, and gives each pin one capacitance in place of its wire
+and port buffer, so its delays can differ from the flat run's by the
+interpolation. That is less than half of the 50 ps hold uncertainty.
+
+The block's budgets count from the clock arrival at a register inside the
+block, which the abstract does not contain. The chip-level run therefore sets
+each port's input or output delay to the absolute time that the flat run
+used, so both runs see the same budget and only the block's own timing
+differs.
+
+rst_n and axi_rst_n are bounded by a set_max_delay that ignores clock
+latency. No Liberty arc can carry that bound, because the model folds the
+clock tree into its checks, so both runs drop it and time the two resets
+against their clocks. The check then covers the resets' arcs but not the
+bound, which lies inside the block and is met in its sign-off.
+
+``make check-views BAD=1`` checks a copy of the slow model in which the
+clock-to-output delays of ``m_axis_llr_tdata[3]`` are scaled by 1.1, and must
+fail.
 
 Bank select
 -----------
