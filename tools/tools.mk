@@ -10,6 +10,11 @@ SIM_RUN = $(SIM_EXE) sim --threads $(THREADS)
 SIM_VERILATE = $(SIM_EXE) verilate
 LAYOUT_RUN = $(LAYOUT_EXE) -threads $(THREADS) -exit
 
+# Release line of the views
+# laypnr names itself and its release on the first line of every view it writes. The views drop
+# that line, so that a rebuild with another release still equals the committed views.
+drop-release = sed -i '1{/generated-by: /d}' $(1)
+
 # Demapper candidate count
 # A command-line parameter reaches only the top, so K goes to u_soft_demapper through a
 # configuration. The file is rewritten only when K changes, which then reruns synthesis.
