@@ -97,10 +97,6 @@ VIEWS := $(VIEW_DIR)/acm_backend.gds $(VIEW_DIR)/acm_backend.lef $(VIEW_DIR)/acm
 
 views: $(VIEWS) $(VIEW_DIR)/SHA256SUMS
 
-# The view writers put their own release on the first line. It is dropped, so that a rebuild
-# with another release still equals the committed views.
-drop-release = sed -i '1{/generated-by: /d}' $(1)
-
 $(VIEW_DIR)/acm_backend.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
