@@ -109,9 +109,9 @@ MODEL_SDC := $(VIEW_DIR)/model/acm_backend_func.sdc
 
 VIEWS := $(VIEW_DIR)/acm_backend.gds $(VIEW_DIR)/acm_backend.lef $(VIEW_DIR)/acm_backend.v \
   $(foreach corner,slow typical fast,$(VIEW_DIR)/acm_backend_$(corner).lib $(VIEW_DIR)/acm_backend_$(corner).spef) \
-  $(VIEW_DIR)/acm_backend_func.sdc $(VIEW_DIR)/acm_backend_shift.sdc
+  $(VIEW_DIR)/acm_backend_func.sdc $(VIEW_DIR)/acm_backend_shift.sdc $(VIEW_DIR)/acm_backend_pins.csv
 
-views: $(VIEWS)
+views: $(VIEWS) $(VIEW_DIR)/SHA256SUMS
 
 $(VIEW_DIR)/acm_backend.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -125,6 +125,13 @@ $(VIEW_DIR)/acm_backend.lef: flow/view_abstract.tcl $(PNR_DIR)/final.odb
 	@mkdir -p $(@D) $(LOG_DIR)
 	@echo "layout: LEF abstract"
 	bash -o pipefail -c '$(PNR) flow/view_abstract.tcl 2>&1 | tee $(LOG_DIR)/10_view_lef.log'
+	$(call drop-release,$@)
+
+# Pin order for the neighbours' floorplans
+$(VIEW_DIR)/acm_backend_pins.csv: flow/view_pins.tcl $(PNR_DIR)/final.odb
+	@mkdir -p $(@D) $(LOG_DIR)
+	@echo "layout: pin order"
+	bash -o pipefail -c '$(PNR) flow/view_pins.tcl 2>&1 | tee $(LOG_DIR)/10_view_pins.log'
 
 # Functional constraints without port drivers, for the timing models
 $(MODEL_SDC): $(FUNC_SDC) $(COMMON_SDC)
@@ -138,15 +145,65 @@ $(VIEW_DIR)/acm_backend_%.lib $(VIEW_DIR)/acm_backend_%.spef: flow/view_timing.t
 	@echo "layout: $* timing view"
 	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_RCX_RULES=$(VIEW_RCX_$*) MODEL_SDC=$(MODEL_SDC) \
 	  bash -o pipefail -c '$(PNR) flow/view_timing.tcl 2>&1 | tee $(LOG_DIR)/10_view_$*.log'
+	$(call drop-release,$(VIEW_DIR)/acm_backend_$*.lib)
 
 # One session for each mode
 $(VIEW_DIR)/acm_backend_%.sdc: flow/view_sdc.tcl $(PNR_DIR)/final.odb constraints/acm_backend_%.sdc $(COMMON_SDC)
 	@mkdir -p $(@D) $(LOG_DIR)
 	@echo "layout: $* constraints"
 	VIEW_MODE=$* bash -o pipefail -c '$(PNR) flow/view_sdc.tcl 2>&1 | tee $(LOG_DIR)/10_view_$*_sdc.log'
+	$(call drop-release,$@)
+
+# Checksums of the views that are not committed
+SUMMED_VIEWS := acm_backend.gds acm_backend.v $(foreach corner,slow typical fast,acm_backend_$(corner).spef)
+
+$(VIEW_DIR)/SHA256SUMS: $(addprefix $(VIEW_DIR)/,$(SUMMED_VIEWS))
+	@echo "layout: view checksums"
+	cd $(VIEW_DIR) && sha256sum $(SUMMED_VIEWS) > SHA256SUMS
+
+# Committed copies of the text views and the checksums
+# The sign-off command compares each copy with the built view, so run this after every change
+# to the layout and commit views/ with it.
+COMMITTED_VIEWS := acm_backend.lef $(foreach corner,slow typical fast,acm_backend_$(corner).lib) \
+  acm_backend_func.sdc acm_backend_shift.sdc acm_backend_pins.csv SHA256SUMS
+
+.PHONY: views-commit
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/
+	@echo "views: copied $(words $(COMMITTED_VIEWS)) files to views/"
+
+# View check
+# Each corner's flat run and chip-level run have a session of their own. BAD=1 checks a copy of
+# the slow model with one output's clock-to-output delays scaled by 1.1, which must fail.
+VIEW_CHECK_DIR := build/check_views
+VIEW_CHECK_TOLERANCE := 0.020
+VIEW_CHECK_CORNERS := $(if $(BAD),slow,slow typical fast)
+VIEW_CHECK_BAD_PIN := $(if $(BAD),m_axis_llr_tdata[3])
+CELL_LIB_slow := $(CELL_LIB_SLOW)
+CELL_LIB_typical := $(CELL_LIB_TYPICAL)
+CELL_LIB_fast := $(CELL_LIB_FAST)
+
+define check-corner
+( export CHECK_CORNER=$(1) CHECK_DIR=$(VIEW_CHECK_DIR) CHECK_SDC=$(FUNC_SDC) CHECK_TOP=tests/views/view_top.v \
+    CHECK_LIBS="$(VIEW_LIBS_$(1))" CHECK_CELL_LIBS="$(CELL_LIB_$(1))" \
+    CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) CHECK_BAD_PIN="$(VIEW_CHECK_BAD_PIN)"; \
+  sta -threads $(THREADS) -no_splash -exit scripts/check_views_flat.tcl 2>&1 | tee $(VIEW_CHECK_DIR)/flat_$(1).log && \
+  openroad -threads $(THREADS) -no_splash -exit scripts/check_views.tcl 2>&1 | tee $(VIEW_CHECK_DIR)/chip_$(1).log )
+endef
+
+.PHONY: check-views
+check-views: scripts/check_views_flat.tcl scripts/check_views.tcl tests/views/view_top.v \
+  $(VIEW_DIR)/acm_backend.v $(VIEW_DIR)/acm_backend.lef \
+  $(foreach corner,slow typical fast,$(VIEW_DIR)/acm_backend_$(corner).lib $(VIEW_DIR)/acm_backend_$(corner).spef)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	status=0; \
+	$(foreach corner,$(VIEW_CHECK_CORNERS),$(call check-corner,$(corner)) || status=1;) \
+	if [ $$status -ne 0 ]; then echo "check_views: FAILED"; fi; \
+	exit $$status
 
 # Sign-off
-# Every result is made again from the committed files, then the sign-off
+# Every result and view is made again from the committed files, then the sign-off
 # command and the project's own checks run. Each runs even if one before it
 # failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -156,10 +213,11 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) -B $(PNR_DIR)/final.gds
+	$(MAKE) views
 	status=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)" \
 	    "$(MAKE) scan-shift NETLIST=$(PNR_DIR)/final.v" "$(MAKE) equiv-final" \
-	    "$(MAKE) xcheck-netlist" "$(MAKE) check_floorplan"; do \
+	    "$(MAKE) xcheck-netlist" "$(MAKE) check_floorplan" "$(MAKE) check-views"; do \
 	  echo "signoff: $$step"; \
 	  if ! $$step; then echo "signoff: FAILED $$step"; status=1; fi; \
 	done; \
