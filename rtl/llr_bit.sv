@@ -13,8 +13,10 @@ module llr_bit #(
 );
 
   // Take each group's winner and the lesser of each group pair
-  logic [27:0] pair_distance [2][2];
-  logic        pair_found [2][2];
+  // Pair h of bit value v sits at 2 v + h. A two-level array would give its
+  // registers different names in synthesis and in the RTL reader.
+  logic [27:0] pair_distance [4];
+  logic        pair_found [4];
 
   for (genvar v = 0; v < 2; v++) begin : g_value
     logic [27:0] chosen [4];
@@ -34,8 +36,8 @@ module llr_bit #(
       assign take_first = found[2*h][v] && (!found[2*h+1][v] || chosen[2*h] <= chosen[2*h+1]);
 
       always_ff @(posedge clk) begin
-        pair_distance[v][h] <= take_first ? chosen[2*h] : chosen[2*h+1];
-        pair_found[v][h]    <= found[2*h][v] || found[2*h+1][v];
+        pair_distance[2*v+h] <= take_first ? chosen[2*h] : chosen[2*h+1];
+        pair_found[2*v+h]    <= found[2*h][v] || found[2*h+1][v];
       end
     end
   end
@@ -46,12 +48,12 @@ module llr_bit #(
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < 2; v++) begin
-      if (pair_found[v][0] && (!pair_found[v][1] || pair_distance[v][0] <= pair_distance[v][1])) begin
-        least[v] <= pair_distance[v][0];
+      if (pair_found[2*v] && (!pair_found[2*v+1] || pair_distance[2*v] <= pair_distance[2*v+1])) begin
+        least[v] <= pair_distance[2*v];
       end else begin
-        least[v] <= pair_distance[v][1];
+        least[v] <= pair_distance[2*v+1];
       end
-      least_found[v] <= pair_found[v][0] || pair_found[v][1];
+      least_found[v] <= pair_found[2*v] || pair_found[2*v+1];
     end
   end
 

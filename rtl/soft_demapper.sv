@@ -116,9 +116,11 @@ module soft_demapper #(
   endfunction
 
   // Symbol flags, indexed by the cycle of symbol 0
-  logic valid [11:32];
-  logic first [11:32];
-  logic last [11:32];
+  // The flags are packed vectors, because synthesis and the RTL reader name the
+  // bits of an unpacked array with an offset range differently.
+  logic [32:11] valid;
+  logic [32:11] first;
+  logic [32:11] last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,9 +168,13 @@ module soft_demapper #(
       end
     end
 
+    // Load the thresholds one by one, since a whole-array copy leaves the
+    // register bits with flat names in the RTL reader.
     if (first[23]) begin
-      select_code        <= fr_code;
-      decision_threshold <= par_thr;
+      select_code <= fr_code;
+      for (int i = 0; i < 3; i++) begin
+        decision_threshold[i] <= par_thr[i];
+      end
     end
 
     // Give each label bit its own copy of the scale to split the fanout
