@@ -143,17 +143,6 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that the tester drives the reset pins"
 
-# Register names of the demapper
-# Synthesis names the elements of the demapper's offset and two-level arrays
-# (first[11:32], decision_threshold[3] of 13 bits) by their declared indices,
-# and the RTL reader by flat positions, so the rtl check pairs the wrong
-# registers. The equivalence proof of the synthesized, placed and final
-# netlists against the RTL (make equiv-synth, equiv-placed, equiv-final)
-# covers these registers.
-[[retimed]]
-registers = ["u_soft_demapper.*"]
-reason = "synthesis and the RTL reader name the demapper's array elements differently; the netlists are proved equal to the RTL by the project's equivalence runs"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
