@@ -165,3 +165,75 @@ Second round
      - The frame report goes first and the abort waits in a one-entry
        register for the next free cycle.
      - ``aborts``: a collision and a burst of aborts.
+
+Closure review
+--------------
+
+The signed-off layout of ``96a115b`` was read again for the hand-off: the
+README, the run records, the constraints, the configuration, the flow, the
+layout picture and the worst paths. runs/, Closure, gives each point's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan derives the outline from the cell area, so any change
+       of the netlist moves the die, which the chip has already placed.
+     - serious
+     - The core is taken as frozen at RTL freeze (2,330.36 x 1,553.12 um),
+       the utilization is reported as a figure, and the limits hold the die
+       under 3,702,000 um2.
+     - The floorplan check fails on a moved outline (seen failing on a DEF
+       with the die stretched to 1,600 um); the sign-off goal
+       ``die_area_um2``: 3,701,913 um2, passing on ``c5ae738``.
+   * - C2
+     - A ``[[retimed]]`` entry over the whole demapper hides about half the
+       registers from the RTL comparison, although nothing was retimed.
+       Synthesis and the RTL reader named the elements of offset and
+       two-level arrays differently.
+     - serious
+     - The demapper's symbol flags are packed vectors, the LLR units' pair
+       registers one-level arrays, and the thresholds are loaded element by
+       element. The entry is gone.
+     - ``make equiv-synth`` (equivalent); sign-off rtl check: 14,005 of 14,971 registers proved, 966 of 45,516 points on random cycles, on ``c5ae738``.
+   * - C3
+     - The read registers of banks 0, 3 and 7 sit 449 to 707 um from their
+       dout0 pins, while every read path rests on the SRAM's typical-only
+       view.
+     - moderate
+     - The placement stage puts each bank's read flops under their own pins
+       in the channel rows next to the keep-out and holds them through
+       global placement.
+     - ``make corner_reports``: every read flop within 38.3 um of
+       its pin; worst read setup slack +5.259 ns at ss, which fails
+       only at 13.6 times the bank's own delay; no gap tile over
+       in the global route.
+   * - C4
+     - clk's tree takes 3.55 to 4.10 ns at ss, with 0.55 ns of skew, and
+       does not follow the planned trunk down the middle gap.
+     - moderate
+     - A designed trunk (root at the north pins, buffers down the middle gap
+       and along the channel's centreline, one leaf per bank column) was
+       built and measured against the tree builder's own tree. The trunk's
+       trees came out unbalanced and missed setup, so the builder's tree is
+       kept. Its insertion is set by the ring table's spread gated clocks,
+       which stays open.
+     - runs/, Closure, Clock trees: both trees' arrival, buffers, clock
+       power and slack at every corner; sign-off clocks: clk 3.94 ns mean at ss, clock power 15.7 mW, on ``c5ae738``.
+   * - C5
+     - The GDS carries fill, but DRC did not check density.
+     - moderate
+     - DRC runs the kit's density deck.
+     - Sign-off drc with ``decks.density = true``: no marker.
+   * - C6
+     - CI took 21 minutes against the 20-minute aim.
+     - minor
+     - The sign-off command's source checks, which need no build result,
+       run beside the other steps.
+     - CI: 14 of 14 in 12 min 1 s on ``2c75840``.

@@ -169,9 +169,20 @@ the last row.
      - 0 router, 0 DRC
      - 1,074,933
 
+   * - outline frozen, read registers fixed, demapper arrays renamed,
+       whole sign-off (:doc:`closure`, :doc:`signoff_excerpts`)
+     - ``c5ae738``
+     - sign-off
+     - +0.261 (sign-off, ss)
+     - 0.000
+     - +0.116 at ff
+     - 1,312 (1,143)
+     - none
+     - 0 router, 0 DRC with density
+     - 1,080,758
+
 The pictures in runs/images are drawn by scripts/layout_maps.py (make
 layout_images): layout.png and congestion.png from the global route of the
-placed design, final.png from the final DEF (of ``c62673b``, whose layout
-the run on ``96a115b`` rebuilt unchanged). signoff.csv is written by the
-sign-off command itself (``make signoff SIGNOFF_FLAGS=--record``) with the
-figures of the run on ``96a115b``.
+placed design, final.png from the final DEF, all of ``c5ae738``.
+signoff.csv is written by the sign-off command itself (``make signoff
+SIGNOFF_FLAGS=--record``) with the figures of the run on ``c5ae738``.

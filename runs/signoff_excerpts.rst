@@ -1,98 +1,106 @@
 Sign-off excerpts
 =================
 
-Excerpts of the whole sign-off run that ``make signoff`` made on commit
-``96a115b``: every result rebuilt from the committed files, then
-``signoff run signoff/acm_backend.toml`` in both modes (func and shift) on the
-routed design, at 8 threads. The verdict is SIGNOFF PASS: 29 checks passed,
-none failed, and signoff/pending is empty. The project's own checks then ran
-in the same make signoff and all passed (90.8 minutes in all)::
+Excerpts of the whole sign-off run that ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` made on commit ``c5ae738``: every result rebuilt
+from the committed files, the hand-off views built, then
+``signoff run signoff/acm_backend.toml`` in both modes (func and shift) on
+the routed design, at 8 threads. The verdict is SIGNOFF PASS: 30 checks
+passed, none failed, and signoff/pending is empty. The project's own checks
+then ran in the same make signoff and all passed (111 minutes in all)::
 
    SCAN SHIFT PASS: 16 chains, 14972 flops, 1177 cycles      (final netlist)
-   equivalence: EQUIVALENT                                    (final netlist against the RTL, make equiv-final)
+   Verdict: EQUIVALENT (exit 0)                               (final netlist against the RTL, make equiv-final)
    check_x_after_reset: netlist: pass                         (synthesized netlist)
-   check_floorplan: pass                                      (placed DEF; scan_en reaches all 15,109 scan enables)
+   check_floorplan: die 2350.60 x 1574.88 um, 3701913 um2 (goal at most 3702000)
+   check_floorplan: utilization 49.6% of 1840035 um2 (at most 58%)
+   check_floorplan: pass                                      (placed DEF)
+   check_views: slow, typical and fast passed                 (port slack of the models against the flat netlist)
 
-The layout and every figure are those of the run on ``c62673b`` before it,
-since only the bench's noise case changed: it now sends the last header
-codeword, and the mutant check catches 27 of 30 (was 26) and 19 of 20.
+The layout is that of the closure (:doc:`closure`): the outline frozen, the
+read registers fixed beside their banks, the demapper's arrays renamed.
 
 Verdicts::
 
    N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 4 s
-   PASS  bench        14 of 14 items passed, 28 s
-   PASS  size         2 of 2 items passed, 33 s
-   PASS  grid         7 of 7 items passed, 144 s
-   PASS  coverage     3 of 3 items passed, 155 s
-   PASS  structure    7 of 7 items passed, 158 s
-   PASS  macros       7 of 7 items passed, 257 s
-   PASS  antenna      1 of 1 items passed, 339 s
-   PASS  crossings    4 of 4 items passed, 396 s
-   PASS  placement    4 of 4 items passed, 471 s
-   PASS  equiv        6 of 6 items passed, 474 s
-   PASS  parasitics   3 of 3 items passed, 654 s
-   PASS  electrical   19 of 19 items passed, 654 s
-   PASS  slack        45 of 45 items passed, 677 s
-   PASS  corners      12 of 12 items passed, 739 s
-   PASS  gatesim      20 of 20 items passed, 1117 s
-   PASS  exceptions   3 of 3 items passed, 1150 s
-   PASS  constrained  19 of 19 items passed, 1152 s
-   PASS  clocks       16 of 16 items passed, 1153 s
-   PASS  sdc          21 of 21 items passed, 1156 s
-   PASS  routing      6 of 6 items passed, 1209 s
-   PASS  power        4 of 4 items passed, 1345 s
-   PASS  mutants      2 of 2 items passed, 1447 s
-   PASS  ir           2 of 2 items passed, 1559 s
-   PASS  lvs          10 of 10 items passed, 2617 s
-   PASS  rtl          7 of 7 items passed, 3881 s
-   PASS  drc          3 of 3 items passed, 4812 s
+   PASS  rebuilt      7 of 7 items passed, 4 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        14 of 14 items passed, 38 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  coverage     3 of 3 items passed, 165 s
+   PASS  structure    7 of 7 items passed, 173 s
+   PASS  grid         7 of 7 items passed, 239 s
+   PASS  antenna      1 of 1 items passed, 386 s
+   PASS  crossings    4 of 4 items passed, 415 s
+   PASS  placement    4 of 4 items passed, 498 s
+   PASS  equiv        6 of 6 items passed, 515 s
+   PASS  macros       7 of 7 items passed, 575 s
+   PASS  parasitics   3 of 3 items passed, 663 s
+   PASS  electrical   19 of 19 items passed, 663 s
+   PASS  slack        45 of 45 items passed, 684 s
+   PASS  corners      12 of 12 items passed, 775 s
+   PASS  exceptions   3 of 3 items passed, 1090 s
+   PASS  clocks       16 of 16 items passed, 1093 s
+   PASS  constrained  19 of 19 items passed, 1094 s
+   PASS  sdc          21 of 21 items passed, 1097 s
+   PASS  gatesim      20 of 20 items passed, 1249 s
+   PASS  power        4 of 4 items passed, 1487 s
+   PASS  routing      6 of 6 items passed, 1798 s
+   PASS  ir           2 of 2 items passed, 1854 s
+   PASS  mutants      2 of 2 items passed, 2041 s
+   PASS  lvs          10 of 10 items passed, 2974 s
+   PASS  drc          3 of 3 items passed, 4793 s
+   PASS  rtl          7 of 7 items passed, 5462 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        3 of 3 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS acm_backend: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS acm_backend: 30 passed; not applicable: frozen, levels, faults, record
 
 Timing, clocks, power and IR drop (figures from the run's report)::
 
-   setup slack: func ss 0.427 ns, tt 2.327 ns, ff 2.375 ns; shift ss 2.004 ns
-   hold slack: ff 0.097 ns, tt 0.198 ns, ss 0.515 ns (both modes)
-   worst setup path: u_soft_demapper.u_polar.y[6][14] to y[7][14], a step
-     of the demapper's polar conversion
-   worst hold path: s_axis_sym_tdata[10] to u_symbol_input.sym_i[10] at ff,
-     the symbol input register
-   clock latency (mean, ss): clk 3.18 ns, axi_clk 2.97 ns; clock slew at tt 109.5 ps
-   port skew at ss: clk 0.119 ns of 0.5, axi_clk 0.463 ns of 0.75
-   power 148.8 mW at tt 25 C on the workload run (banks 64.6 mW, clock
-     16.8 mW, leakage 0.08 mW)
-   IR drop: VPWR 0.235% (4.23 mV), VGND 0.233% (4.20 mV), at most 2%,
-     fed over the met5 pin shapes of each rail on the west and east edges
+   setup slack: func ss 0.261 ns, tt 2.341 ns, ff 2.395 ns; shift ss 3.303 ns
+   hold slack: ff 0.116 ns, tt 0.229 ns, ss 0.546 ns (both modes)
+   worst setup path: u_soft_demapper.g_group[0].u_candidates.cosine[18] to
+     g_group[0].u_distance.g_slot[1].product_low[24], the distance unit's product
+   worst hold path at ff: g_group[0].u_distance.radius_square_b[16] to
+     radius_square_c[16]
+   clock latency (mean, ss): clk 3.94 ns, axi_clk 3.69 ns; clock slew at tt 113.8 ps
+   port skew at ss: clk 0.096 ns of 0.5, axi_clk 0.211 ns of 0.75
+   power 147.3 mW at tt 25 C on the workload run (banks 64.6 mW, clock
+     15.7 mW, leakage 0.08 mW)
+   IR drop: VPWR 0.222% (3.99 mV), VGND 0.223% (4.01 mV), at most 2%,
+     fed over the 114 met5 pin shapes of each rail on the west and east edges
    electrical: no pin over Liberty's or the SDC's slew, capacitance or
      fanout limit at any corner in either mode; every switching port buffered
-   routing: 0 markers, 0 opens, 0 shorts, nothing above met4; 4.81 m of wire
-   drc: no marker (npc.2 cleared by barring and2_0)
+   routing: 0 markers, 0 opens, 0 shorts, nothing above met4; 4.70 m of wire
+   drc: no marker, with the kit's density deck
+   goals: die_area_um2 3.7019e+06 (at most 3.702e+06); latency 33 cycles;
+     demap 1024 cycles; 0 frames lost
+   rebuilt: the LEF, the three Liberty files, the two SDC files and the pin
+     order file equal the ones just built
+   rtl: 147 of 147 outputs and 14,005 of 14,971 registers proved equal to
+     the RTL; 0 differences in 64 random runs of 20,000 cycles
 
 Notes that the run printed and that limit what it shows:
 
 * Paths through the SRAM, and its power, rest on its typical-only view and
   are estimates. The 64 SRAM address and mask pins are held to the SDC's
   slew limit in place of their own 0.04 ns ([[timing.macro_pin]]).
-* LVS and DRC treat the SRAM as a black box, and DRC did not check density.
-* The rtl check rests 1,013 of 46,142 compare points on 20,000 random cycles,
-  compares only with scan_en and test_mode at 0, and leaves out scan_out;
-  the demapper's registers are matched through the equivalence run
-  (make equiv-final), listed under [[retimed]].
+* LVS and DRC treat the SRAM as a black box. The kit's density deck bounds
+  each metal from above over the whole die, with no minimum and no windows.
+* The rtl check rests 966 of 45,516 compare points on 20,000 random cycles,
+  compares only with scan_en and test_mode at 0, and leaves out scan_out.
 * Crossings: the shift mode was not searched, and the rst_n entry of kind
   other is taken on its reason, not verified; Gray coding, pulse widths and
   the data's stability are left to the bench.
 * Glitch power is left out.
+* The mutant check counts draw 10 as a survivor, which ``make prove-pairs``
+  proves changes no output (:doc:`mutants`).
 
-The run before it, on ``9527c65``, had the same layout and figures; it
-failed only because signoff/pending still listed the three items that it
-found closed (slew, port buffers, npc.2), and its chain tracer stopped at
-bufinv cells on two scan links, which ``ea4ca7b`` follows. The first whole
+The runs before it, on ``96a115b`` and ``c62673b``, passed on the layout
+before the closure (29 checks; 27 of 30 mutants caught). The first whole
 run, on ``17379fa``, failed electrical (548 slew pins over, 53 ports
 without a buffer) and drc (4 npc.2 markers); the causes and the trials are
 in :doc:`clock_tree_route` (Electrical closure).
