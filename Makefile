@@ -59,17 +59,21 @@ xcheck:
 xcheck-netlist: $(SYNTH_NETLIST)
 	$(call run-xcheck,netlist $(SYNTH_NETLIST))
 
-# Proofs that two surviving mutants change no output: group 1 of the
-# demapper never labels a candidate with bit 4, and the header decoder reads
-# its correlation's sign only after a step. BAD=1 runs each one's bad input,
-# which must fail.
+# Proofs that three surviving mutants change no output: group 1 of the
+# demapper never labels a candidate with bit 4, the header decoder reads its
+# correlation's sign only after a step, and LLR bit 1 always finds value 1 in
+# groups 0 and 1 when groups 2 and 3 give one value. BAD=1 runs each one's
+# bad input, which must fail.
 BAD ?=
-.PHONY: prove-labels prove-sign
+.PHONY: prove-labels prove-sign prove-pairs
 prove-labels:
 	scripts/prove_invariants.sh labels $(if $(BAD),bad)
 
 prove-sign:
 	scripts/prove_invariants.sh sign $(if $(BAD),bad)
+
+prove-pairs:
+	scripts/prove_invariants.sh pairs $(if $(BAD),bad)
 
 # Reference model tests
 .PHONY: test-model

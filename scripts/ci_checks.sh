@@ -40,7 +40,7 @@ step synthesis make synth
 step no-512 make check-no512-synth
 step equivalence-synth make equiv-synth
 step four-state make xcheck
-step proofs make -j2 prove-labels prove-sign
+step proofs make -j2 prove-labels prove-sign prove-pairs
 step placement make place
 step floorplan make check_floorplan
 step scan-shift make scan-shift

@@ -1,15 +1,18 @@
 #!/usr/bin/env bash
-# Prove the invariants that make two of the surviving mutants harmless
+# Prove the invariants that make three of the surviving mutants harmless
 #
-# Usage: scripts/prove_invariants.sh labels|sign [bad]
+# Usage: scripts/prove_invariants.sh labels|sign|pairs [bad]
 #   labels  group 1 of the demapper never holds a label with bit 4 set
 #           (tests/formal/group_labels.sv, bound into soft_demapper at K = 3;
 #           the candidate stage's phase input is cut free, so any phase)
 #   sign    the header decoder reads its correlation's sign only in a cycle
 #           after a transform step (tests/formal/sign_enable.sv, bound into
 #           acm_backend)
-#   bad     the proof's bad input: label bit 3, or the sign claim for every
-#           step; each must fail
+#   pairs   LLR bit 1 finds a value only in groups 2 and 3 never without
+#           groups 0 and 1 finding value 1 (tests/formal/bit_pairs.sv, bound
+#           into soft_demapper at K = 3, any phase)
+#   bad     the proof's bad input: label bit 3, the sign claim for every
+#           step, or the pair claim for LLR bit 2; each must fail
 #
 # Reads the RTL with the harness bound into it, keeps only the logic that
 # feeds the assertions, and runs Yosys's temporal induction from a start of
@@ -19,7 +22,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-proof=${1:?usage: $0 labels|sign [bad]}
+proof=${1:?usage: $0 labels|sign|pairs [bad]}
 bad=${2:-}
 max_steps=${MAX_STEPS:-20}
 demapper="rtl/candidate_group.sv rtl/cos_table.sv rtl/group_distance.sv rtl/group_select.sv"
@@ -47,8 +50,16 @@ case $proof in
     cut=""
     asserts=6
     ;;
+  pairs)
+    bit=1
+    [ "$bad" = bad ] && bit=2
+    claim="LLR bit $bit never finds a value in groups 2 and 3 alone without value 1 in groups 0 and 1"
+    read="read_slang -D PAIR_BIT=$bit -G K=3 --top soft_demapper $demapper tests/formal/bit_pairs.sv"
+    cut="expose -cut w:phi_a"
+    asserts=3
+    ;;
   *)
-    echo "prove: unknown proof '$proof' (labels or sign)"
+    echo "prove: unknown proof '$proof' (labels, sign or pairs)"
     exit 2
     ;;
 esac
