@@ -429,3 +429,22 @@ def test_group2_bit4_clear_below_32apsk():
     for code in (0, 1, 2):
         ring, _ = model.GROUPS[code][2]
         assert not any((label >> 4) & 1 for label in model._RING_LABELS[code, ring])
+
+
+# LLR bit 1: groups 0 and 1 hold a candidate with bit 1 set at every phase
+# that groups 2 and 3 give only one value, so the found flag of value 1 does
+# not change if pair 3 is replaced by pair 1 (pairs indexed 2 v + h)
+def pairs_found(code, phi, K, bit):
+    found = [[False, False] for _ in range(4)]
+    for group, ring, n, _, _ in model.candidate_slots(phi, code, K):
+        found[group][(model._RING_LABELS[code, ring][n] >> bit) & 1] = True
+    return [found[2 * h][v] or found[2 * h + 1][v] for v in (0, 1) for h in (0, 1)]
+
+
+@pytest.mark.parametrize("bit", [1, pytest.param(2, marks=wrong("16APSK at K = 4 leaves groups 0 and 1 without value 1 of bit 2"))])
+def test_value_one_of_bit1_found_without_pair_3(bit):
+    for code in [code for code in model.CONSTELLATIONS if bit < model.BITS[code]]:
+        for k in (3, 4, 5, 6):
+            for phi in range(4096):
+                found = pairs_found(code, phi, k, bit)
+                assert found[2] or found[1] == found[3], (model.NAMES[code], k, phi)
