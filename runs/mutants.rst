@@ -118,3 +118,71 @@ Both proofs take the asynchronous resets as acting at clock edges (Yosys's
 async2sync) and leave out every register that does not feed an assertion;
 the SRAM and the clock gate cell stand in the sign proof's sources only so
 that the top can be read, and no assertion depends on them.
+
+Draw 10 after the pair arrays of llr_bit were flattened
+-------------------------------------------------------
+
+When ``pair_distance`` and ``pair_found`` in rtl/llr_bit.sv became
+one-level arrays indexed 2 v + h, the mutant draw shifted by one. Draw 30
+is now draw 31, the same change (the mutated netlist reads group 2's
+``label_c`` at ``{1, 0 ^ select}`` in both), and a new survivor appeared:
+
+::
+
+   survivor 10 (all): rtl/llr_bit.sv:56: bit 1 of a constant inverted in
+   'pair_found[2*v+1]', in the logic of u_soft_demapper.g_bit[1].u_llr.least_found
+   (Yosys's $memrd_v2, pin ADDR, bit 1 of 2)
+
+The loop is unrolled before the draw, so each read has a constant address.
+The mutated read is the one for v = 1, whose address 3 becomes 1 (the
+netlist has ``pair_found[{1 ^ select, 1}]``), and the read for v = 0 is left
+as it was. No read leaves the array. For LLR bit 1 the mutant forms
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - ``least_found[1]``
+   * - RTL
+     - ``pair_found[2] || pair_found[3]``
+   * - mutant
+     - ``pair_found[2] || pair_found[1]``
+
+where pair 2 is groups 0 and 1 with bit 1 set, pair 3 is groups 2 and 3 with
+bit 1 set and pair 1 is groups 2 and 3 with bit 1 clear. The two differ only
+if groups 0 and 1 have no candidate with bit 1 set. Group 0 holds the
+4-point ring in every code but 8PSK, and its slots take at least three
+different points of it, of which one has label 2 or 3. In 8PSK, groups 0
+and 1 take 2K consecutive points of the 8-point ring, and only four
+consecutive points (labels 5, 4, 0 and 1) have bit 1 clear. So the found
+flag of value 1 never changes, and neither does the LLR.
+
+``make prove-pairs`` proves this on the RTL at K = 3. It binds
+tests/formal/bit_pairs.sv into the demapper with the assertion
+``pair_found[2] || pair_found[1] == pair_found[3]`` in LLR bit 1 and two
+supporting invariants (group 0's ring type is the 4-point or the 8-point
+ring, and with the 8-point ring group 1 has it too, with windows -1 and 5).
+The assertion is skipped in the first six cycles, while the zeros of the
+start state still fill the stages from the ring type to ``pair_found``,
+because label 0 in every slot fits no window. No symbol can reach that stage
+before cycle 17, since the valid flags are reset. The phase is cut free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make prove-pairs``
+     - proved, induction of length 6, about 50 s
+   * - ``make prove-pairs BAD=1`` (the claim for LLR bit 2)
+     - fails, a run from zeros of 6 cycles breaks it
+   * - ``MAX_STEPS=2 scripts/prove_invariants.sh pairs``
+     - fails as not proved
+
+The reference model gives the same reading for K = 3 to 6 over all 4,096
+phases of every code (tests/test_model.py,
+test_value_one_of_bit1_found_without_pair_3). Its twin for LLR bit 2 fails
+at 16APSK, K = 4, where groups 0 and 1 can lack value 1.
+
+The sign-off command still reports draw 10 as surviving, so it counts as a
+survivor there.
