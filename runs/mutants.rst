@@ -27,6 +27,10 @@ control logic, and the bench must catch 26 and 14 of them.
      - ``96a115b`` (CI and make signoff)
      - 27 of 30
      - 19 of 20
+   * - demapper arrays renamed (draw 30 becomes 31, new draw 10)
+     - ``c5ae738`` (make signoff)
+     - 26 of 30
+     - 19 of 20
 
 The first run's survivors were stuck bits in table entries that no frame
 used, an entry whose clock gate never opened, a stuck bit in the first
