@@ -168,10 +168,10 @@ SHA256SUMS records which of them were built with the committed views.
 After every change to the layout, run ``make views-commit``, which builds the
 views and copies them into views/, and commit views/ with the change. The
 sign-off command compares each committed text view with the one built from
-the layout and fails if they differ. The views carry no date, path or tool
-release, so the same layout gives the same files. Note that the GDS records
-the time of its merge, so its checksum changes with every merge even when the
-layout does not.
+the layout and fails if they differ. SHA256SUMS is compared in the same way,
+so the GDS, netlist and SPEF files that a run builds are shown to be the ones
+named there. The views carry no date, path or tool release, and the GDS is
+written without time stamps, so the same layout gives the same files.
 
 Pin order file
 ~~~~~~~~~~~~~~

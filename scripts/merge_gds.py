@@ -72,8 +72,12 @@ for number in PIN_LAYERS:
 print(f"gds: {copied} pin shapes copied to the drawing datatype")
 
 # Drop the cells that nothing uses and write the stream
+# The stream is written without time stamps, so that the same layout always
+# gives the same file and its checksum can be committed.
 for cell_index in list(layout.each_top_cell()):
     if cell_index != top.cell_index():
         layout.delete_cell_rec(cell_index)
-layout.write(args.out)
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"gds: wrote {args.out} with top cell {top.name}")

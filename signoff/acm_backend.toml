@@ -72,8 +72,7 @@ output_ns = [0.0, 10.0]
 
 # Committed views
 # make views-commit copies these from the build. The GDS, netlist and SPEF are
-# not committed, and their checksums are not compared because the GDS records
-# the time of its merge.
+# not committed, and SHA256SUMS holds their checksums in their place.
 [[rebuilt]]
 committed = "views/acm_backend.lef"
 built = "build/pnr/views/acm_backend.lef"
@@ -101,6 +100,10 @@ built = "build/pnr/views/acm_backend_shift.sdc"
 [[rebuilt]]
 committed = "views/acm_backend_pins.csv"
 built = "build/pnr/views/acm_backend_pins.csv"
+
+[[rebuilt]]
+committed = "views/SHA256SUMS"
+built = "build/pnr/views/SHA256SUMS"
 
 # Frame buffer banks
 [[macro]]
