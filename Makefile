@@ -8,6 +8,11 @@ SHELL := /bin/bash
 K ?= 3
 THREADS ?= 4
 
+# Threads of synthesis, placement and routing
+# The layout repeats exactly only at one thread count, and the committed views were built at 8,
+# so these steps keep it whatever THREADS is set to.
+FLOW_THREADS := 8
+
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/acm_backend_func.sdc
 SHIFT_SDC := constraints/acm_backend_shift.sdc

@@ -64,7 +64,7 @@ export DEMAPPER_PADDING = llrs 2 distances 2
 export ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 
 # Tools
-PNR ?= $(if $(LAYOUT_RUN),$(LAYOUT_RUN) -no_splash,openroad -exit -no_splash -threads 4)
+PNR ?= $(if $(LAYOUT_RUN),$(LAYOUT_RUN) -no_splash,openroad -exit -no_splash -threads $(FLOW_THREADS))
 
 # Netlist of the placed design, for equivalence and the macro check
 PLACED_NETLIST = $(PNR_DIR)/4_place.v

@@ -29,8 +29,9 @@ step() {
 
 # Start the sign-off source checks beside the other steps
 # They need no build result and take longest, mostly in the mutant runs. Each
-# side runs one tool at a time with THREADS (4) threads, or two single-threaded
-# proofs, so the run stays within 8 threads.
+# side runs one tool at a time, with THREADS (4) threads, two single-threaded
+# proofs, or synthesis and placement at FLOW_THREADS (8), so the run stays
+# within 12 threads.
 step function make function-checks &
 function_pid=$!
 
