@@ -8,7 +8,7 @@ EQUIV_EXE := eqcheck
 # Simulation and layout entry points for the other make includes
 SIM_RUN = $(SIM_EXE) sim --threads $(THREADS)
 SIM_VERILATE = $(SIM_EXE) verilate
-LAYOUT_RUN = $(LAYOUT_EXE) -threads $(THREADS) -exit
+LAYOUT_RUN = $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit
 
 # Release line of the views
 # laypnr names itself and its release on the first line of every view it writes. The views drop
@@ -40,7 +40,7 @@ mkdir -p $(SYNTH_DIR)
 rm -rf $(SYNTH_DIR)/stages
 $(SYNTH_EXE) tools/synth.tcl \
   out $(SYNTH_DIR) \
-  threads $(THREADS) \
+  threads $(FLOW_THREADS) \
   cell_lib $(CELL_LIB_SLOW) \
   macro_libs "$(MACRO_LIBS)" \
   tech_lef $(TECH_LEF) \
