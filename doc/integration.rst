@@ -3,7 +3,9 @@ acm_backend integration notes
 
 ``acm_backend`` is delivered as a hard block with its GDS, LEF, Liberty views
 for each corner, netlist, SPEF and an SDC for each mode. This document tells
-you what the block needs from the chip around it.
+you what the block needs from the chip around it. It describes release 1.0,
+whose layout is the one signed off on commit ``c5ae738``; the release run
+rebuilds it and shows that the views are unchanged (doc/, Release notes).
 
 Clocks
 ------
@@ -27,15 +29,69 @@ alignment at the ports is a requirement:
 
 The block's SDC adds the 0.1 ns to the setup and hold uncertainty of every
 path between the two clocks. A larger skew on the chip is not covered by the
-block's sign-off.
+block's sign-off. Note that the limit is on the ports, so the chip's tree
+must deliver both clocks to the block's north edge within 0.1 ns of each
+other at every corner, in either order.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each clock has its own tree inside the block, from a root buffer beside its
+pin to every flip-flop, clock gate and bank. The Liberty models carry the
+insertion delay as the clock-tree path of each clock pin, which your clock
+tree tool reads for balancing. The table gives the rising-edge figures of
+the models at zero input slew (the chip's slew adds a few ps, as the tables
+show), and the mean arrival at the registers that the sign-off run measured
+with the port driven by a sky130_fd_sc_hd__buf_4, which adds 0.15 ns (clk)
+and 0.20 ns (axi_clk) at ss.
+
+.. list-table:: Insertion delay, routed design of ``c5ae738``
+   :header-rows: 1
+
+   * - Corner
+     - clk, model min to max
+     - clk, sign-off mean
+     - axi_clk, model min to max
+     - axi_clk, sign-off mean
+   * - ss 1.60 V 100 C
+     - 3.54 to 3.69 ns
+     - 3.94 ns
+     - 3.12 to 4.22 ns
+     - 3.69 ns
+   * - tt 1.80 V 25 C
+     - 1.94 to 2.03 ns
+     - 2.19 ns
+     - 1.73 to 2.32 ns
+     - 2.04 ns
+   * - ff 1.95 V -40 C
+     - 1.28 to 1.34 ns
+     - 1.45 ns
+     - 1.14 to 1.51 ns
+     - 1.34 ns
+
+Balance the chip's registers that talk to the block's ports against these
+figures. The block's port budgets count from its own register clock pins,
+so a chip register that is clocked earlier than the block's insertion delay
+eats into the block's input budget and adds to its output budget. axi_clk's
+spread is wide because its tree also drives the 128 clock gates of the ring
+table, whose flip-flops are spread along the AXI strip. Its port registers
+lie within 0.21 ns of the mean arrival at ss, and clk's within 0.10 ns.
 
 Resets
 ------
 
 rst_n and axi_rst_n are asynchronous, active low, and synchronized inside the
 block. Hold rst_n low for at least 4 clk cycles and axi_rst_n for at least 4
-axi_clk cycles, with the clocks running. The reset rules seen at the ports
-are in the interface specification.
+axi_clk cycles, with the clocks running. Either can be asserted and released
+at any time, in any order, and without the other. The reset rules seen at
+the ports are in the interface specification.
+
+Each reset port drives only the two flip-flops of its synchronizer in the
+functional mode, and the block's constraints bound the wire from the pin to
+them at 2.5 ns. The chip needs no timing on the reset nets beyond its own
+reset release. In test mode (test_mode high) the synchronizers are bypassed,
+so each reset reaches every flip-flop of its domain within 10 ns. Hold the
+resets inactive while the chains shift.
 
 Pins
 ----
@@ -87,9 +143,19 @@ its edge of every pin, for your floorplan scripts.
 Scan
 ----
 
-In the shift mode (test_mode and scan_en high, both clock ports at 50 ns or
-slower, resets held inactive) each chain shifts one flip-flop per clock edge
-from ``scan_in[i]`` to ``scan_out[i]``.
+The block has full scan in 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. In the shift mode (test_mode and scan_en high, resets held
+inactive) the tester drives clk and axi_clk with the same waveform at
+20 MHz (a 50 ns period) or slower, and each chain shifts one flip-flop per
+rising edge. test_mode high bypasses the reset synchronizers and must stay
+high for the whole test. scan_en high enables every clock gate, so the gated
+registers shift too. In the functional mode both pins must be held low. No
+chain mixes the two clock domains and every flip-flop takes the rising edge, so
+the chains need no lockup latch.
+
+The shift mode is signed off at 20 MHz with every scan input and output given
+10 ns of the period on the tester side. The scan pins are idle in the
+functional mode, where each has a 2.5 ns budget on the chip's side.
 
 .. list-table::
    :header-rows: 1
@@ -110,11 +176,50 @@ from ``scan_in[i]`` to ``scan_out[i]``.
      - clk
      - 905
 
+The final netlist was flushed through all 16 chains (14,972 flip-flops) in a
+simulation of the shift mode in the sign-off run of ``c5ae738``.
+
 Power
 -----
 
-The block's supplies are VPWR and VGND, with met5 pins on the west and east
-edges where the chip grid feeds the block. Signals use li1 to met4 only.
+The block has one supply, VPWR at 1.8 V, and ground VGND. Signals use li1
+to met4 only, and met5 carries the block's own grid.
+
+The grid is horizontal met5 straps 3.2 um wide, which alternate between VPWR
+and VGND at a 13.6 um pitch (27.2 um for each net) and run the full width of
+the die, over the banks too. Vertical met4 straps at a 27.14 um pitch join
+them to the met1 rails of the standard cells, and the banks' met4 supply
+pins (vccd1 and vssd1) are joined to the met5 straps above them. Every met5 strap ends in a
+pin 5 um long at the west and at the east edge. That gives each net 57 pins
+on each edge, 114 in all, listed with their centres in the pin order file.
+
+Feed the block at its met5 pins on both edges. The chip can abut its own met5
+straps to them or run met5 over the pins. The static IR drop below assumes an
+ideal supply at every one of the 114 pins of each net. A block fed from one
+edge only, or through fewer pins, was not analysed.
+
+.. list-table:: Power and IR drop, sign-off run of ``c5ae738``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - total power, typical corner, workload test
+     - 147.3 mW (64.6 mW of it in the eight banks, 15.7 mW in the clock trees)
+   * - mean current per rail
+     - 82 mA (VPWR in, VGND out), about 0.7 mA per met5 pin
+   * - largest current in one grid segment
+     - 2.9 mA
+   * - worst static IR drop, VPWR
+     - 3.99 mV (0.222%), limit 2%
+   * - worst static IR drop, VGND
+     - 4.01 mV (0.223%), limit 2%
+
+The banks are counted at the power that their typical Liberty view gives
+and at least the 5 mW each that the requirements assume, with all eight
+active. The activity comes from a simulation without cell delays, so glitch
+power is left out. Peak currents and dynamic drop were not analysed. The
+worst drop lies at a clk tree buffer near the centre of the channel
+(1,118 um, 631 um), the point farthest from both edges.
 
 Hand-off views
 --------------
@@ -249,7 +354,47 @@ fail.
 Bank select
 -----------
 
-The 64 Kbit frame buffer is eight 256x32 SRAMs. The bank select is an AND-OR
-of the eight bank-local read registers, placed along the channel between the
-two bank rows and registered at the demapper's input. It costs one cycle of
-latency, which the 33-cycle latency includes.
+The 64 Kbit frame buffer is eight 256x32 SRAMs, in two rows of four. Banks
+0 to 3 form the north row and banks 4 to 7 the south row, each with its data
+pins facing the channel between the rows, where the logic sits.
+
+Each bank has its own 24-bit read register (I and Q) and read clock gate.
+They are fixed beside the bank's dout0 pins before placement, on the channel
+rows next to the bank, and every one of the 192 flip-flops ends within
+38.3 um of its pin. The read from the bank's falling edge to that register's
+next rising edge is then a short wire. Its worst setup slack is +5.259 ns at
+ss, and it would fail only at 13.6 times the bank's own clock-to-data delay
+(``make corner_reports``, layout of ``c5ae738``).
+
+The bank select is an AND-OR of the eight read registers, which runs along
+the channel to a 24-bit select register at the demapper's input. That
+register sits at the south edge of the channel between banks 4 and 5
+(x 536 to 678 um, y 419 to 476 um in the block's frame), where the
+demapper's first stage starts. The select has a whole clk cycle for up to
+1.8 mm of wire from bank 3, and its worst setup slack is +6.306 ns at ss
+(flow's extraction, same layout).
+
+.. list-table:: Symbol 0 through the buffer, cycles after the last pilot
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Where
+   * - 7
+     - read address register (SRAM address and select)
+     - buffer control, west end of the channel (x 345 to 546 um, y 756 to
+       827 um)
+   * - 8
+     - SRAM read, data after the falling edge
+     - the bank
+   * - 9
+     - bank-local read register
+     - beside the bank's dout0 pins
+   * - 10
+     - bank select register, the demapper's input
+     - south edge of the channel, between banks 4 and 5
+
+The read register and the bank select take cycles 9 and 10, one cycle more
+than a select ahead of a single register would. The first LLR leaves at
+cycle 33, within the 44 that the requirements allow, so 11 cycles of margin
+remain.
