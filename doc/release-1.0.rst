@@ -27,8 +27,9 @@ Contents
    * - run records and sign-off excerpts
      - runs/
 
-The GDS, netlist and SPEF are not committed, following the requirements'
-rule on built layout files. They are rebuilt from the committed files, and
+The GDS, netlist and SPEF are not committed, because the requirements keep
+netlists, GDS and SPEF out of the repository, although the GDS would compress
+to 20 MB (each SPEF to about 48 MB). They are rebuilt from the committed files, and
 the layout repeats exactly: the flow runs synthesis and layout at a fixed
 eight threads, and the GDS is written without time stamps. The sign-off
 command compares every committed view and the checksum list with the ones
