@@ -4,8 +4,9 @@ acm_backend integration notes
 ``acm_backend`` is delivered as a hard block with its GDS, LEF, Liberty views
 for each corner, netlist, SPEF and an SDC for each mode. This document tells
 you what the block needs from the chip around it. It describes release 1.0,
-whose layout is the one signed off on commit ``c5ae738``; the release run
-rebuilds it and shows that the views are unchanged (doc/, Release notes).
+whose layout is the one signed off on commit ``c5ae738``. The release run on
+``2c6903d`` rebuilt that layout and found every committed view unchanged
+(acm_backend release 1.0, What is signed off).
 
 Clocks
 ------

@@ -46,10 +46,15 @@ settings are unchanged since then. The commits after it write the GDS
 without time stamps, pin the flow's thread count, add the checksum list to
 the compared views, and change documents, tests and proofs.
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout, rebuilds the same design and compares its main figures with
-runs/signoff.csv instead of writing them. The README names its commit and
-result.
+The release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a
+clean clone of commit ``2c6903d``, rebuilt the same design from the
+committed files in 104 minutes and ended SIGNOFF PASS with 31 checks passing
+and none failing. It compared its main figures with runs/signoff.csv instead
+of writing them, and all 18 items of that check passed with each figure
+equal to the recorded one. All eight committed views, SHA256SUMS among
+them, equalled the ones it built, and the project's own checks passed
+(runs/, Release run). The commits after ``2c6903d`` change only the README,
+doc/ and runs/.
 
 .. list-table:: Main figures, sign-off run of ``c5ae738``
    :header-rows: 1

@@ -180,9 +180,22 @@ the last row.
      - none
      - 0 router, 0 DRC with density
      - 1,080,758
+   * - release run of release 1.0 on a clean clone, figures compared with
+       signoff.csv (:doc:`release`)
+     - ``2c6903d``
+     - sign-off
+     - +0.261 (sign-off, ss)
+     - 0.000
+     - +0.116 at ff
+     - not recorded
+     - none
+     - 0 router, 0 DRC with density
+     - 1,080,758
 
 The pictures in runs/images are drawn by scripts/layout_maps.py (make
 layout_images): layout.png and congestion.png from the global route of the
 placed design, final.png from the final DEF, all of ``c5ae738``.
 signoff.csv is written by the sign-off command itself (``make signoff
-SIGNOFF_FLAGS=--record``) with the figures of the run on ``c5ae738``.
+SIGNOFF_FLAGS=--record``) with the figures of the run on ``c5ae738``; the
+release run on ``2c6903d`` compared its figures with it and found them
+equal.

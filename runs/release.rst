@@ -1,0 +1,82 @@
+Release run
+===========
+
+The release run of release 1.0 was ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean clone of commit ``2c6903d``, with an
+empty build folder. It rebuilt every result from the committed files
+(synthesis, scan, floorplan, placement, clock trees, routing, repair, fill,
+GDS and the hand-off views), ran ``signoff run signoff/acm_backend.toml
+--release`` in both modes on the routed design, and then the project's own
+checks. It took 104 minutes and ended SIGNOFF PASS, with 31 checks passing
+and none failing.
+
+Unlike the run on ``c5ae738``, which wrote runs/signoff.csv, this run
+compared its main figures with that file: all 18 items of the record check
+passed, and each figure equals the recorded one. Of the 92 figures in the
+two runs' reports, only the RTL simulation time differs (13.1 s against
+14.8 s). The rebuilt check found the eight committed views equal to the ones
+just built: the LEF, the three Liberty models, the two SDC files, the pin
+order file and SHA256SUMS, so the GDS, final netlist and three SPEF files
+named there are the ones this run built.
+
+Verdicts (notes left out, they are those of the run on ``c5ae738``; see
+the release notes, What the sign-off run left out)::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 4 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  bench        14 of 14 items passed, 44 s
+   PASS  grid         7 of 7 items passed, 136 s
+   PASS  structure    7 of 7 items passed, 138 s
+   PASS  coverage     3 of 3 items passed, 232 s
+   PASS  antenna      1 of 1 items passed, 286 s
+   PASS  macros       7 of 7 items passed, 288 s
+   PASS  crossings    4 of 4 items passed, 342 s
+   PASS  equiv        6 of 6 items passed, 405 s
+   PASS  placement    4 of 4 items passed, 408 s
+   PASS  parasitics   3 of 3 items passed, 518 s
+   PASS  electrical   19 of 19 items passed, 519 s
+   PASS  slack        45 of 45 items passed, 554 s
+   PASS  corners      12 of 12 items passed, 586 s
+   PASS  exceptions   3 of 3 items passed, 811 s
+   PASS  constrained  19 of 19 items passed, 812 s
+   PASS  clocks       16 of 16 items passed, 812 s
+   PASS  sdc          21 of 21 items passed, 813 s
+   PASS  gatesim      20 of 20 items passed, 1010 s
+   PASS  power        4 of 4 items passed, 1069 s
+   PASS  routing      6 of 6 items passed, 1365 s
+   PASS  ir           2 of 2 items passed, 1480 s
+   PASS  mutants      2 of 2 items passed, 1607 s
+   PASS  lvs          10 of 10 items passed, 2590 s
+   PASS  drc          3 of 3 items passed, 4432 s
+   PASS  rtl          7 of 7 items passed, 5174 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS acm_backend: 31 passed; not applicable: frozen, levels, faults
+
+Record check, a few of its items::
+
+   setup_slack_ns     0.26121, recorded as 0.26121 (within 0.25)
+   hold_slack_ns      0.11592, recorded as 0.11592 (within 0.25)
+   power_mw           147.34, recorded as 147.34 (within 2.95)
+   die_area_um2       3.7019e+06, recorded as 3.7019e+06 (within 7.4e+04)
+   wire_length_um     4.6955e+06, recorded as 4.6954e+06 (within 9.39e+04)
+
+The project's own checks, in the same make signoff::
+
+   SCAN SHIFT PASS: 16 chains, 14972 flops, 1177 cycles      (final netlist)
+   Verdict: EQUIVALENT (exit 0)                               (make equiv-final)
+   check_x_after_reset: netlist: pass                         (synthesized netlist)
+   check_floorplan: die 2350.60 x 1574.88 um, 3701913 um2 (goal at most 3702000)
+   check_floorplan: utilization 49.6% of 1840035 um2 (at most 58%)
+   check_floorplan: pass
+   check_views: slow corner, 510 slacks compared, 40 untimed on both sides, largest difference -0.014 ns, tolerance 0.020 ns
+   check_views: typical corner, 510 slacks compared, 40 untimed on both sides, largest difference -0.004 ns, tolerance 0.020 ns
+   check_views: fast corner, 510 slacks compared, 40 untimed on both sides, largest difference -0.003 ns, tolerance 0.020 ns
+
+The commits after ``2c6903d`` add this record and name the run in the
+README and the release notes. They change no file that the build reads.
