@@ -42,9 +42,12 @@ pin to every flip-flop, clock gate and bank. The Liberty models carry the
 insertion delay as the clock-tree path of each clock pin, which your clock
 tree tool reads for balancing. The table gives the rising-edge figures of
 the models at zero input slew (the chip's slew adds a few ps, as the tables
-show), and the mean arrival at the registers that the sign-off run measured
-with the port driven by a sky130_fd_sc_hd__buf_4, which adds 0.15 ns (clk)
-and 0.20 ns (axi_clk) at ss.
+show), which carry no on-chip variation, and the mean arrival at the
+registers that the sign-off run measured. The sign-off figure is higher
+because it includes the port's driver (a sky130_fd_sc_hd__buf_4, 0.15 ns for
+clk and 0.20 ns for axi_clk at ss) and the 5% late derate. Without either,
+the mean at ss is 3.61 ns for clk and 3.36 ns for axi_clk (flow's reading of
+the slow view's SPEF).
 
 .. list-table:: Insertion delay, routed design of ``c5ae738``
    :header-rows: 1
