@@ -57,6 +57,18 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY = uniform
 export ROUTABILITY_MAX_DENSITY = 0.8
 export ROUTABILITY_MAX_INFLATION = 2
+# The ring table is placed by entry (entry) or left to the placer (placer)
+export TABLE_PLACEMENT ?= entry
+# Rows that the table's band stands above the middle of the strip
+export TABLE_ROW_OFFSET ?= 0
+# STRIP_CLK_BLOCK=1 places clk's registers in the strip in one block over the
+# middle gap, on the rows below the table's band (STRIP_CLK_ROWS=bottom) or
+# above it (top). Either took about 0.5 mW off clk's tree, but below the band
+# every tree that the builder made on it put clk 3.3 to 4.1 ns after its pin,
+# and above it the strip overflowed the global route by 20,000 tracks
+# (runs/, Clock trees of release 1.1), so the placer keeps them.
+export STRIP_CLK_BLOCK ?= 0
+export STRIP_CLK_ROWS ?= bottom
 # Sites of padding on each side, by demapper stage
 export DEMAPPER_PADDING = llrs 2 distances 2
 
@@ -93,7 +105,7 @@ $(PNR_DIR)/2_scan.odb: flow/scan_replace.tcl $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_pdn.odb: flow/pdn.tcl $(PNR_DIR)/2_scan.odb
 	$(call pnr_stage,3_pdn,pdn)
 
-$(PNR_DIR)/4_place.odb: flow/place.tcl flow/read_registers.tcl flow/demapper_stages.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_pdn.odb
+$(PNR_DIR)/4_place.odb: flow/place.tcl flow/read_registers.tcl flow/table_entries.tcl flow/strip_clk_registers.tcl flow/demapper_stages.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_pdn.odb
 	$(call pnr_stage,4_place,place)
 
 $(PNR_DIR)/5_grt.odb: flow/grt.tcl $(PNR_DIR)/4_place.odb

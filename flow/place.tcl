@@ -54,6 +54,16 @@ foreach {stage sites} $::env(DEMAPPER_PADDING) {
 # Fix the bank read registers beside their banks
 source [file join [file dirname [info script]] read_registers.tcl]
 
+# Fix the ring table's entries in columns
+if {$::env(TABLE_PLACEMENT) eq "entry"} {
+  source [file join [file dirname [info script]] table_entries.tcl]
+  if {$::env(STRIP_CLK_BLOCK)} {
+    source [file join [file dirname [info script]] strip_clk_registers.tcl]
+  }
+} elseif {$::env(TABLE_PLACEMENT) ne "placer"} {
+  error "TABLE_PLACEMENT is $::env(TABLE_PLACEMENT), not entry or placer"
+}
+
 # Spread the cells
 # The ring table in the strip and the demapper's LLR stage in the channel
 # need far more wire than their cell area suggests. The placer swells cells
@@ -79,7 +89,7 @@ foreach inst [$block getInsts] {
     incr released
   }
 }
-puts "place: $released read register cells released"
+puts "place: $released fixed read register and table cells released"
 
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
