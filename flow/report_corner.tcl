@@ -61,6 +61,14 @@ dict for {master count} $buffers {
 }
 say "clocks: $total buffers and inverters on clock nets"
 
+# Tree figures, the paths between the clocks and the table's paths
+source [file join [file dirname [info script]] clock_trees.tcl]
+close $report
+report_clock_trees "clocks: $corner corner" $::env(REPORTS_DIR)/corner_$corner.rpt {""}
+report_table_paths "clocks: $corner corner" $::env(REPORTS_DIR)/corner_$corner.rpt {""}
+write_clock_cells $::env(REPORTS_DIR)/clock_cells_$corner.tsv
+set report [open $::env(REPORTS_DIR)/corner_$corner.rpt a]
+
 # Report skew, slack and the clock network's power
 say [format "clocks: %s corner, setup %.3f ns, hold %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
 with_output_to_variable text {
