@@ -11,13 +11,30 @@ export TYPICAL_RCX_RULES = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 export FAST_RCX_RULES = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
 # Clock tree
+# The builder's own tree, which balances every sink of both clocks, with its
+# leaf clusters set from the floorplan (specification, Clocking and resets):
+# - Slew aim 0.19 ns at ss. Sign-off judges clock pins at tt against 150 ps;
+#   the trees' clock pins come out at 0.76 of the ss slew at tt, so the aim
+#   reads 145 ps there on placed wires.
+# - Leaf driver clkbuf_16, which drives 0.105 pF at 0.19 ns at ss: about 24
+#   flip-flop clock pins (1.7 to 2.3 fF) with their share of the cluster's
+#   wire. Left to pick, the builder drove up to 383 of clk's leaves with
+#   clkbuf_8, at 14 to 15 pins each, and made 566 leaves and two more levels.
+# - Cluster diameter 200 um, so that the slew aim bounds the clusters and
+#   not their span: 24 pins at the channel's flop density (one per 109 um2)
+#   can spread 150 um or more where the demapper's padding thins them out.
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
-# The slew aim holds the clock pins under 150 ps at the typical corner, where
-# sign-off judges them. At 0.25 ns 754 clock pins were over, up to 208 ps.
-export CTS_MAX_SLEW = 0.16
-export CTS_MAX_SKEW = 0.15
-export CTS_NDR = root_only
+export CTS_LEAF_BUF ?= sky130_fd_sc_hd__clkbuf_16
+export CTS_MAX_SLEW ?= 0.19
+export CTS_CLUSTER_DIAMETER ?= 200
+export CTS_CLUSTER_SIZE ?=
+export CTS_BUF_DISTANCE ?=
+export CTS_MAX_SINK_SLEW ?=
+export CTS_MAX_SKEW ?= 0.15
+export CTS_NDR ?= root_only
+export CTS_ROOT_AT_PIN ?= 1
+export CTS_DOWNSIZE ?= 1
 # CLOCK_TRUNK=1 builds clk's trunk down the middle gap and along the channel
 # before the trees. The builder then builds each tree under the trunk alone,
 # unbalanced against the others, and the run on the same placement came out
@@ -34,7 +51,11 @@ export ROUTE_SLEW_MARGIN = 20
 # Slew that the repair on routed wires aims at, ns (the SDC allows 0.5)
 export ECO_MAX_SLEW = 0.45
 # Hold margin of the repair on routed wires, ns
-export ECO_HOLD_MARGIN = 0.05
+# Sign-off reads the AXI write data ports' hold at ff 13 ps below this
+# stage's extraction (0.108 against 0.121 ns on a trial of the 1.1 trees),
+# and release 1.1 keeps hold at ff no lower than release 1.0's 0.116 ns.
+# About 40 endpoints are within 0.15 ns at ff after the route stage.
+export ECO_HOLD_MARGIN ?= 0.15
 
 # Route
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
@@ -61,7 +82,7 @@ eco: $(PNR_DIR)/7_eco2.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/clock_trunk.tcl flow/backend_common.tcl $(PNR_DIR)/4_place.odb
+$(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/clock_trunk.tcl flow/clock_trees.tcl flow/backend_common.tcl $(PNR_DIR)/4_place.odb
 	$(call pnr_stage,6_cts,cts)
 
 $(PNR_DIR)/7_route.odb: flow/route.tcl flow/backend_common.tcl $(PNR_DIR)/6_cts.odb
@@ -85,6 +106,12 @@ $(PNR_DIR)/final.gds: scripts/merge_gds.py $(PNR_DIR)/final.def
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --lyt $(LAYER_MAP) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --out $@ \
 	  2>&1 | tee $(LOG_DIR)/9_gds.log
+
+# Clock tree power at tt, estimated at the clock tree stage
+.PHONY: clock_power_estimate
+clock_power_estimate: flow/clock_power_estimate.tcl flow/clock_trees.tcl $(PNR_DIR)/6_cts.odb
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	CLOCK_POWER_ODB=$(PNR_DIR)/6_cts.odb bash -o pipefail -c '$(PNR) flow/clock_power_estimate.tcl 2>&1 | tee $(LOG_DIR)/6_cts_power.log'
 
 # Clock tree and read path reports, one session for each corner
 .PHONY: corner_reports

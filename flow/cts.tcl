@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] backend_common.tcl]
+source [file join [file dirname [info script]] clock_trees.tcl]
 load_stage $::env(RESULTS_DIR)/4_place.odb 0
 
 set block [ord::get_db_block]
@@ -47,19 +48,98 @@ odb::dbRegion_destroy [$block findRegion axi_strip]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set tree_options [list -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR)]
+foreach {variable option} {CTS_CLUSTER_SIZE -sink_clustering_size CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter
+    CTS_LEAF_BUF -sink_clustering_buffer CTS_BUF_DISTANCE -distance_between_buffers CTS_MAX_SINK_SLEW -max_sink_slew} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend tree_options $option $::env($variable)
+  }
+}
+puts "cts: clock_tree_synthesis $tree_options"
 if {$::env(CLOCK_TRUNK)} {
   source [file join [file dirname [info script]] clock_trunk.tcl]
   detailed_placement
   lappend tree_options -clk_nets $trunk_nets
 }
-puts "cts: clock_tree_synthesis"
 clock_tree_synthesis {*}$tree_options
 report_cts -out_file $reports/6_cts_tree.rpt
+
+# Move each clock's root buffer to its pin
+# The builder puts the root buffer near the centre of the tree's first
+# branches, about 200 um inside the north edge, so the port's driver, which
+# is weak (buf_4 in the constraints), drives that wire. Beside the pin the
+# root's own clkbuf_16 drives it instead. Every register of a clock is
+# reached through its root, so the move shifts the whole tree alike.
+if {$::env(CTS_ROOT_AT_PIN)} {
+  foreach clock {clk axi_clk} {
+    set port [$block findBTerm $clock]
+    set root [lindex [[$port getNet] getITerms] 0]
+    if {[llength [[$port getNet] getITerms]] != 1 || ![$root isInputSignal]} {
+      error "$clock's port does not drive one root buffer"
+    }
+    set root [$root getInst]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+    set core [$block getCoreArea]
+    set y [expr {[$core yMax] - 2 * [[$root getMaster] getHeight]}]
+    lassign [$root getLocation] old_x old_y
+    $root setLocation $x $y
+    puts [format "cts: %s's root buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f) um" $clock [$root getName] \
+      [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+}
 
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement
 report_corner_slack "cts: tree built" $reports/6_cts.rpt
+
+# Size the leaf buffers down to their loads
+# The builder drives every leaf cluster with the leaf driver, also where the
+# cluster is light: a few registers, or a few clock gates on axi_clk. Each
+# leaf clkbuf_16 is tried as clkbuf_8 and then clkbuf_4, and the smallest
+# that keeps every clock pin it drives within the slew aim at ss is kept.
+# The trees are then evened out again. On the trial placement this took
+# 0.6 mW off the trees at tt and left clk's mean insertion as it was.
+if {$::env(CTS_DOWNSIZE)} {
+  proc load_worst_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      with_output_to_variable text {
+        report_slews -scene slow -digits 4 [get_pins $name]
+      }
+      foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+        set worst [expr {max($worst, $value)}]
+      }
+    }
+    return $worst
+  }
+  set sized [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16" || ![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set kept sky130_fd_sc_hd__clkbuf_16
+    foreach smaller {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4} {
+      replace_cell [get_cells $name] $smaller
+      if {[load_worst_slew $inst] > $::env(CTS_MAX_SLEW)} {
+        replace_cell [get_cells $name] $kept
+        break
+      }
+      set kept $smaller
+    }
+    dict incr sized $kept
+  }
+  puts "cts: leaf buffers by size after sizing to their loads: $sized"
+  repair_clock_tree
+  detailed_placement
+  estimate_parasitics -placement
+  report_corner_slack "cts: leaves sized" $reports/6_cts.rpt
+}
 
 # Report where clk's tree crosses the north row
 # The tree's cells in the row's band are counted by the gap that holds them,
@@ -150,6 +230,8 @@ connect_supplies
 # Report the trees and timing
 estimate_parasitics -placement
 report_corner_slack "cts: repaired" $reports/6_cts.rpt
+report_clock_trees "cts: repaired" $reports/6_cts.rpt {slow fast}
+report_table_paths "cts: repaired" $reports/6_cts.rpt {slow}
 foreach corner {slow fast} {
   report_clock_skew -scenes $corner -digits 3 >> $reports/6_cts.rpt
   report_clock_skew -hold -scenes $corner -digits 3 >> $reports/6_cts.rpt
