@@ -18,27 +18,32 @@ export FAST_RCX_RULES = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 #   reads 145 ps there on placed wires.
 # - Leaf driver clkbuf_16, which drives 0.105 pF at 0.19 ns at ss: about 24
 #   flip-flop clock pins (1.7 to 2.3 fF) with their share of the cluster's
-#   wire. Left to pick, the builder drove up to 383 of clk's leaves with
-#   clkbuf_8, at 14 to 15 pins each, and made 566 leaves and two more levels.
+#   wire. Left to pick, the builder drove 383 of clk's leaves with clkbuf_8,
+#   at about 15 pins each, and made 559 leaves and one or two more levels.
 # - Cluster diameter 200 um, so that the slew aim bounds the clusters and
-#   not their span: 24 pins at the channel's flop density (one per 109 um2)
-#   can spread 150 um or more where the demapper's padding thins them out.
+#   not their span: on the entry placement 110 um gave about 570 of clk's
+#   leaves and 150 um 360 to 465, against 339 at 200 um.
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
 export CTS_LEAF_BUF ?= sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SLEW ?= 0.19
 export CTS_CLUSTER_DIAMETER ?= 200
+# Left empty, the cluster size, buffer distance and sink slew are the
+# builder's own; they were tried on the entry placement and not kept.
 export CTS_CLUSTER_SIZE ?=
 export CTS_BUF_DISTANCE ?=
 export CTS_MAX_SINK_SLEW ?=
 export CTS_MAX_SKEW ?= 0.15
 export CTS_NDR ?= root_only
+# Move each root buffer to its clock pin (cts.tcl)
 export CTS_ROOT_AT_PIN ?= 1
+# Size each leaf buffer down to its load, then even the trees out (cts.tcl)
 export CTS_DOWNSIZE ?= 1
 # CLOCK_TRUNK=1 builds clk's trunk down the middle gap and along the channel
 # before the trees. The builder then builds each tree under the trunk alone,
-# unbalanced against the others, and the run on the same placement came out
-# worse than its own tree (runs/, Closure), so the builder's tree is kept.
+# unbalanced against the others, and on the same placement it came out worse
+# than the builder's own tree, in release 1.0 (runs/, Closure) and again with
+# release 1.1's settings (runs/, Clock trees of release 1.1).
 export CLOCK_TRUNK ?= 0
 export CLOCK_TRUNK_BUF = sky130_fd_sc_hd__clkbuf_16
 # Hold is repaired 0.1 ns past zero at the fast corner, because placed-wire
