@@ -2,16 +2,16 @@ name,figure,value
 acm_backend,bench_demap_cycles,1024
 acm_backend,bench_frames_lost,0
 acm_backend,bench_latency_cycles,33
-acm_backend,cell_area_um2,1.08076e+06
+acm_backend,cell_area_um2,1.0188e+06
 acm_backend,core_area_um2,3.61933e+06
 acm_backend,die_area_um2,3.70191e+06
 acm_backend,excepted_endpoints,2196
 acm_backend,exceptions,8
-acm_backend,hold_slack_ns,0.115922
+acm_backend,hold_slack_ns,0.145583
 acm_backend,max_delays_ns,12.5
 acm_backend,period_ns,12.5
-acm_backend,power_mw,147.342
-acm_backend,setup_slack_ns,0.26121
+acm_backend,power_mw,147.905
+acm_backend,setup_slack_ns,0.710828
 acm_backend,synth_cells,69474
 acm_backend,timed_endpoints,67918
-acm_backend,wire_length_um,4.69545e+06
+acm_backend,wire_length_um,4.66803e+06
