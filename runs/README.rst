@@ -191,11 +191,27 @@ the last row.
      - none
      - 0 router, 0 DRC with density
      - 1,080,758
+   * - release 1.1: ring table placed by entry, clock trees from derived
+       settings, whole sign-off (:doc:`clock_trees_1_1`,
+       :doc:`signoff_excerpts`)
+     - ``42e8037``
+     - sign-off
+     - +0.711 (sign-off, ss)
+     - 0.000
+     - +0.146 at ff
+     - 10,916 (5,793) placed; 11 gap tiles, check fails
+     - 11 tiles at the middle gap's mouths
+     - 0 router, 0 DRC with density
+     - 1,018,801
 
 The pictures in runs/images are drawn by scripts/layout_maps.py (make
 layout_images): layout.png and congestion.png from the global route of the
-placed design, final.png from the final DEF, all of ``c5ae738``.
+placed design, final.png from the final DEF, all of ``42e8037`` (release
+1.1). On that commit make layout_images stops at the global route's gap
+check, which fails, so the two global route pictures were drawn by
+scripts/layout_maps.py from the DEF and report that the stage wrote before
+its check.
 signoff.csv is written by the sign-off command itself (``make signoff
-SIGNOFF_FLAGS=--record``) with the figures of the run on ``c5ae738``; the
-release run on ``2c6903d`` compared its figures with it and found them
-equal.
+SIGNOFF_FLAGS=--record``) with the figures of the run on ``42e8037``
+(release 1.1); release 1.0's figures, from the run on ``c5ae738``, are in
+its history.

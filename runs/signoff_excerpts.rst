@@ -1,6 +1,78 @@
 Sign-off excerpts
 =================
 
+Release 1.1
+-----------
+
+Excerpts of the whole sign-off run that ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` made on commit ``42e8037``: every result rebuilt
+from the committed files, the hand-off views built, then
+``signoff run signoff/acm_backend.toml`` in both modes (func and shift) on
+the routed design, at 8 threads. The verdict is SIGNOFF PASS: 30 checks
+passed, none failed, and signoff/pending is empty. The project's own checks
+then ran in the same make signoff and all passed (78 minutes in all)::
+
+   SCAN SHIFT PASS: 16 chains, 14972 flops, 1177 cycles      (final netlist)
+   Verdict: EQUIVALENT (exit 0)                               (final netlist against the RTL, make equiv-final)
+   XCHECK PASS: 13 control outputs known in 464 checked cycles (synthesized netlist)
+   check_floorplan: die 2350.60 x 1574.88 um, 3701913 um2 (goal at most 3702000)
+   check_floorplan: utilization 50.2% of 1840035 um2 (at most 58%)
+   check_views: slow, typical and fast passed, largest difference 7 ps (tolerance 20 ps)
+
+The layout is release 1.1's: the ring table placed by entry and the clock
+trees built from the derived settings (:doc:`clock_trees_1_1`).
+
+Verdicts::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      8 of 8 items passed, 3 s
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        14 of 14 items passed, 25 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  coverage     3 of 3 items passed, 94 s
+   PASS  structure    7 of 7 items passed, 109 s
+   PASS  grid         7 of 7 items passed, 128 s
+   PASS  antenna      1 of 1 items passed, 235 s
+   PASS  macros       7 of 7 items passed, 238 s
+   PASS  crossings    4 of 4 items passed, 254 s
+   PASS  equiv        6 of 6 items passed, 311 s
+   PASS  placement    4 of 4 items passed, 328 s
+   PASS  electrical   19 of 19 items passed, 391 s
+   PASS  parasitics   3 of 3 items passed, 405 s
+   PASS  slack        45 of 45 items passed, 434 s
+   PASS  corners      12 of 12 items passed, 460 s
+   PASS  exceptions   3 of 3 items passed, 614 s
+   PASS  constrained  19 of 19 items passed, 615 s
+   PASS  clocks       16 of 16 items passed, 615 s
+   PASS  sdc          21 of 21 items passed, 617 s
+   PASS  gatesim      20 of 20 items passed, 780 s
+   PASS  routing      6 of 6 items passed, 914 s
+   PASS  power        4 of 4 items passed, 968 s
+   PASS  ir           2 of 2 items passed, 1172 s
+   PASS  mutants      2 of 2 items passed, 1250 s
+   PASS  lvs          10 of 10 items passed, 1989 s
+   PASS  drc          3 of 3 items passed, 3275 s
+   PASS  rtl          7 of 7 items passed, 3599 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS acm_backend: 30 passed; not applicable: frozen, levels, faults, record
+
+Figures of the run (report.json)::
+
+   setup_slack_ns 0.711 (func, ss)       setup_slack_shift_ss_100C_1v60_ns 2.813
+   hold_slack_ns 0.146 (func, ff)        hold at tt 0.262, at ss 0.642
+   clock_arrival_clk_func_ss 3.076       clock_arrival_axi_clk_func_ss 3.162
+   clock_slew_ps 127.5 (tt)              port_skew_ns 0.104
+   clock_power_mw 15.792, with no bound  power_mw 147.9 (banks 64.6)
+   ir_drop_pct 0.244 (4.39 mV)           mutants 26 of 30, control 19 of 20
+   rtl: 968 of 45516 compare points on 20000 random cycles
+
+Release 1.0
+-----------
+
 Excerpts of the whole sign-off run that ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` made on commit ``c5ae738``: every result rebuilt
 from the committed files, the hand-off views built, then
