@@ -237,3 +237,79 @@ layout picture and the worst paths. runs/, Closure, gives each point's runs.
      - The sign-off command's source checks, which need no build result,
        run beside the other steps.
      - CI: 14 of 14 in 12 min 1 s on ``2c75840``.
+
+Release 1.1 clock plan
+----------------------
+
+The clock plan of release 1.1 was read against the requirements, the plan
+and the records of release 1.0, for faults between the new trees and the
+rest of the design. runs/, Clock trees of release 1.1, gives each point's
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A designed clk trunk is the one that release 1.0 built and dropped:
+       the builder builds the tree under each listed net alone and balances
+       none against another. clk's extra insertion on release 1.0 came from
+       its own larger leaf count, not from matching axi_clk.
+     - serious
+     - The builder's own tree is the baseline. Its leaf driver, slew aim and
+       cluster span are set from the floorplan and the slew limit
+       (specification, Clocking and resets), its roots stand at the pins
+       and its leaves are sized to their loads. A trunk would be kept only
+       if it beat the baseline on one placement.
+     - Clock tree stage on one placement: 1.0's settings put clk at 4.07 ns
+       mean with 559 leaves, the derived settings at 2.79 ns with 339, the
+       designed trunk at 2.84 to 4.87 ns with setup +0.231 against +0.280
+       ns; the leaf count followed the builder's clkbuf_8 leaves.
+       Sign-off on ``42e8037``: clk's mean arrival 3.076 ns at ss (3.945
+       ns in release 1.0), setup +0.711 ns, hold +0.146 ns.
+   * - D2
+     - Splitting each entry's clock gate by bit group leaves the per-bit data
+       and select nets, so each group still spans the strip and the gates
+       keep about as many buffers.
+     - serious
+     - The table is placed by entry, one column per entry and one row per
+       bit, with no gate split; the write data and the selects are built
+       around it.
+     - Clock tree stage, same tree settings, release 1.0's placement
+       against the entry placement: buffers under the gates 2,548 and 580,
+       axi_clk 2.938 to 3.228 ns and 2.791 to 3.058 ns at ss, strip
+       overflow 467 and 626 horizontal tracks short (routes closed with no
+       marker), select slack +14.7 and +12.5 ns.
+   * - D3
+     - 14.5 mW of clock power is out of reach through the table: the
+       workload writes it once, so its gated trees hardly switch.
+     - serious
+     - No numeric power aim; clock power is reported as the parts that
+       always run and those behind gates, against release 1.0's 15.731 mW.
+     - Sign-off power on the workload, split by
+       scripts/clock_power_split.py, on ``42e8037``: 15.792 mW, 15.763 of it
+       always running and 0.029 gated (release 1.0: 15.731, 15.702 and
+       0.029), 0.061 mW over after four attempts; the configuration records
+       the figure without a bound.
+   * - D4
+     - An RTL change redraws the mutant check, which passes at exactly 26 of
+       30, and the locked bench could not answer a new survivor.
+     - serious
+     - The RTL does not change in release 1.1; the table is reshaped by
+       placement alone.
+     - Whole sign-off on ``42e8037``: mutant check 26 of 30 and 19 of 20, the same five survivors (draws 10, 16, 25, 31 and 98) as release 1.0.
+   * - D5
+     - A chip balanced to release 1.0's 3.94 ns would clock its registers
+       0.7 ns after the block's, which eats the symbol input budget and the
+       hold margin at ff.
+     - minor
+     - The release notes and the integration notes say that the insertion
+       moved and that the chip re-balances and re-times on the 1.1 models.
+     - Integration notes, insertion by clock and corner for release 1.1;
+       ``make check-views`` on the 1.1 models passed at ss, tt and ff, the
+       largest port slack difference 7 ps against 20 ps.

@@ -3,10 +3,10 @@ acm_backend integration notes
 
 ``acm_backend`` is delivered as a hard block with its GDS, LEF, Liberty views
 for each corner, netlist, SPEF and an SDC for each mode. This document tells
-you what the block needs from the chip around it. It describes release 1.0,
-whose layout is the one signed off on commit ``c5ae738``. The release run on
-``2c6903d`` rebuilt that layout and found every committed view unchanged
-(acm_backend release 1.0, What is signed off).
+you what the block needs from the chip around it. It describes release 1.1,
+whose layout is the one signed off on commit ``42e8037``; release 1.1 keeps
+release 1.0's RTL, outline, banks and pins and rebuilds the clock trees
+(acm_backend release 1.1).
 
 Clocks
 ------
@@ -37,19 +37,18 @@ other at every corner, in either order.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Each clock has its own tree inside the block, from a root buffer beside its
-pin to every flip-flop, clock gate and bank. The Liberty models carry the
+Each clock has its own tree inside the block, from a root buffer at its pin
+to every flip-flop, clock gate and bank. The Liberty models carry the
 insertion delay as the clock-tree path of each clock pin, which your clock
 tree tool reads for balancing. The table gives the rising-edge figures of
 the models at zero input slew (the chip's slew adds a few ps, as the tables
 show), which carry no on-chip variation, and the mean arrival at the
 registers that the sign-off run measured. The sign-off figure is higher
-because it includes the port's driver (a sky130_fd_sc_hd__buf_4, 0.15 ns for
-clk and 0.20 ns for axi_clk at ss) and the 5% late derate. Without either,
-the mean at ss is 3.61 ns for clk and 3.36 ns for axi_clk (flow's reading of
-the slow view's SPEF).
+because it includes the port's driver (a sky130_fd_sc_hd__buf_4) and the 5%
+late derate. Without either, the mean at ss is 2.99 ns for clk and 3.13 ns
+for axi_clk (flow's reading of the slow view's SPEF).
 
-.. list-table:: Insertion delay, routed design of ``c5ae738``
+.. list-table:: Insertion delay, release 1.1, routed design of ``42e8037``
    :header-rows: 1
 
    * - Corner
@@ -58,28 +57,37 @@ the slow view's SPEF).
      - axi_clk, model min to max
      - axi_clk, sign-off mean
    * - ss 1.60 V 100 C
-     - 3.54 to 3.69 ns
-     - 3.94 ns
-     - 3.12 to 4.22 ns
-     - 3.69 ns
+     - 2.80 to 3.00 ns
+     - 3.08 ns
+     - 2.91 to 3.22 ns
+     - 3.16 ns
    * - tt 1.80 V 25 C
-     - 1.94 to 2.03 ns
-     - 2.19 ns
-     - 1.73 to 2.32 ns
-     - 2.04 ns
+     - 1.54 to 1.67 ns
+     - 1.73 ns
+     - 1.59 to 1.75 ns
+     - 1.74 ns
    * - ff 1.95 V -40 C
-     - 1.28 to 1.34 ns
-     - 1.45 ns
-     - 1.14 to 1.51 ns
-     - 1.34 ns
+     - 1.02 to 1.10 ns
+     - 1.14 ns
+     - 1.04 to 1.15 ns
+     - 1.15 ns
+
+The insertion moved from release 1.0, whose figures were, at ss, clk 3.54 to
+3.69 ns in the model and 3.94 ns at sign-off, and axi_clk 3.12 to 4.22 ns and
+3.69 ns. A chip balanced to release 1.0 would clock its registers about
+0.7 ns after the block's clk registers at ss and eat that much of the
+5.0 ns symbol input budget and of the hold margin at ff: re-balance the
+chip's trees and re-time the chip on the 1.1 models.
 
 Balance the chip's registers that talk to the block's ports against these
 figures. The block's port budgets count from its own register clock pins,
 so a chip register that is clocked earlier than the block's insertion delay
-eats into the block's input budget and adds to its output budget. axi_clk's
-spread is wide because its tree also drives the 128 clock gates of the ring
-table, whose flip-flops are spread along the AXI strip. Its port registers
-lie within 0.21 ns of the mean arrival at ss, and clk's within 0.10 ns.
+eats into the block's input budget and adds to its output budget. The
+block's registers at the ports lie within 0.10 ns of their clock's mean
+arrival at ss (sign-off port skew, 0.21 ns in release 1.0). The two trees are
+balanced against each other: the registers at the two ends of every path
+between clk and axi_clk are clocked within 0.21 ns of each other at ss and
+0.05 ns at ff (``make corner_reports``).
 
 Resets
 ------
@@ -181,7 +189,7 @@ functional mode, where each has a 2.5 ns budget on the chip's side.
      - 905
 
 The final netlist was flushed through all 16 chains (14,972 flip-flops) in a
-simulation of the shift mode in the sign-off run of ``c5ae738``.
+simulation of the shift mode in the sign-off run of ``42e8037``.
 
 Power
 -----
@@ -202,21 +210,21 @@ straps to them or run met5 over the pins. The static IR drop below assumes an
 ideal supply at every one of the 114 pins of each net. A block fed from one
 edge only, or through fewer pins, was not analysed.
 
-.. list-table:: Power and IR drop, sign-off run of ``c5ae738``
+.. list-table:: Power and IR drop, sign-off run of ``42e8037``
    :header-rows: 1
 
    * - Figure
      - Value
    * - total power, typical corner, workload test
-     - 147.3 mW (64.6 mW of it in the eight banks, 15.7 mW in the clock trees)
+     - 147.9 mW (64.6 mW of it in the eight banks, 15.8 mW in the clock trees)
    * - mean current per rail
      - 82 mA (VPWR in, VGND out), about 0.7 mA per met5 pin
    * - largest current in one grid segment
-     - 2.9 mA
+     - 2.9 mA on VPWR, 3.2 mA on VGND
    * - worst static IR drop, VPWR
-     - 3.99 mV (0.222%), limit 2%
+     - 4.35 mV (0.242%), limit 2%
    * - worst static IR drop, VGND
-     - 4.01 mV (0.223%), limit 2%
+     - 4.39 mV (0.244%), limit 2%
 
 The banks are counted at the power that their typical Liberty view gives
 and at least the 5 mW each that the requirements assume, with all eight
@@ -365,18 +373,18 @@ pins facing the channel between the rows, where the logic sits.
 Each bank has its own 24-bit read register (I and Q) and read clock gate.
 They are fixed beside the bank's dout0 pins before placement, on the channel
 rows next to the bank, and every one of the 192 flip-flops ends within
-38.3 um of its pin. The read from the bank's falling edge to that register's
-next rising edge is then a short wire. Its worst setup slack is +5.259 ns at
-ss, and it would fail only at 13.6 times the bank's own clock-to-data delay
-(``make corner_reports``, layout of ``c5ae738``).
+58.3 um of its pin (bank 7's farthest; the other banks' within 31.4 um). The
+read from the bank's falling edge to that register's next rising edge is
+then a short wire. Its worst setup slack is +5.136 ns at ss, and it would
+fail only at 12.6 times the bank's own clock-to-data delay
+(``make corner_reports``, layout of ``42e8037``).
 
 The bank select is an AND-OR of the eight read registers, which runs along
-the channel to a 24-bit select register at the demapper's input. That
-register sits at the south edge of the channel between banks 4 and 5
-(x 536 to 678 um, y 419 to 476 um in the block's frame), where the
-demapper's first stage starts. The select has a whole clk cycle for up to
-1.8 mm of wire from bank 3, and its worst setup slack is +6.306 ns at ss
-(flow's extraction, same layout).
+the channel to a 24-bit select register at the demapper's input. Its flops
+stand in the west half of the channel (x 490 to 999 um, y 424 to 862 um in
+the block's frame), where the demapper's first stage starts. The select has
+a whole clk cycle for up to 1.8 mm of wire from bank 3, and its worst setup
+slack is +5.787 ns at ss (flow's extraction, same layout).
 
 .. list-table:: Symbol 0 through the buffer, cycles after the last pilot
    :header-rows: 1
@@ -386,8 +394,8 @@ demapper's first stage starts. The select has a whole clk cycle for up to
      - Where
    * - 7
      - read address register (SRAM address and select)
-     - buffer control, west end of the channel (x 345 to 546 um, y 756 to
-       827 um)
+     - buffer control, west of the channel's centre (x 494 to 549 um, y 634
+       to 800 um)
    * - 8
      - SRAM read, data after the falling edge
      - the bank
@@ -396,7 +404,7 @@ demapper's first stage starts. The select has a whole clk cycle for up to
      - beside the bank's dout0 pins
    * - 10
      - bank select register, the demapper's input
-     - south edge of the channel, between banks 4 and 5
+     - west half of the channel
 
 The read register and the bank select take cycles 9 and 10, one cycle more
 than a select ahead of a single register would. The first LLR leaves at

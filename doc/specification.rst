@@ -500,6 +500,62 @@ cut into horizontal bands of equal count, numbered north to south like the
 scan pins, and each band is walked from west to east in 25 um columns, up
 one column and down the next. The integration notes give each chain's length.
 
+Clock trees
+~~~~~~~~~~~
+
+Release 1.1 builds both trees with the tree builder's own algorithm, which
+balances every register of both clocks, and sets its leaf clusters from the
+floorplan and the 150 ps clock pin slew limit at tt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Derivation
+   * - slew aim
+     - 0.19 ns at ss
+     - On this layout the clock pins' slew at tt is 0.76 of that at ss
+       (145.5 against 191.1 ps at the clock tree stage), so 0.19 ns keeps
+       them at 145 ps on placed wires, and the routed layout reads lower.
+   * - leaf driver
+     - clkbuf_16
+     - At 0.19 ns and ss, clkbuf_16 drives about 0.105 pF, clkbuf_8 about
+       0.063 pF. A flop's clock pin is 1.7 to 2.3 fF and its share of the
+       cluster's wire about as much again at the channel's density of one
+       clk flop per 109 um2, so a clkbuf_16 leaf takes about 24 pins and a
+       clkbuf_8 leaf about 15.
+   * - cluster span
+     - 200 um
+     - Below it the span, not the slew aim, bounds the clusters: on the
+       entry placement 110 um gave 569 to 577 leaves and 150 um 360 to 465,
+       and 200 um gave 339, about 24 pins each.
+   * - buffers
+     - clkbuf_4, clkbuf_8, clkbuf_16; clkbuf_16 at the root
+     - The longest branches run 1,000 um from the north pins into the
+       channel.
+   * - root
+     - at the clock's pin
+     - The port's driver is weak (buf_4 in the constraints); the root's
+       clkbuf_16 drives the wire from the north edge instead.
+   * - leaf sizing
+     - each leaf as small as its pins' slew allows, then the trees evened out
+     - A cluster of a few flops or clock gates needs no clkbuf_16.
+
+Release 1.0 left the leaf driver to the builder, which on the entry
+placement drove 383 of clk's leaves with clkbuf_8 at about 15 pins each and
+made 559 leaves instead of about 340, one or two levels more. The
+designed trunk of release 1.0 was measured again with these settings and
+lost (runs/, Clock trees of release 1.1).
+
+On the routed layout clk has 426 buffers (339 leaves) and axi_clk 647, of
+which 580 stand under the ring table's 128 gates: four under 89 of them,
+five to seven under the rest. The
+two trees meet at the crossings: the registers at the two ends of every path
+between clk and axi_clk are clocked within 0.207 ns of each other at ss,
+0.083 ns at tt and 0.053 ns at ff. Each clock's insertion per corner is in
+the integration notes.
+
 Size and floorplan
 ------------------
 
@@ -575,5 +631,25 @@ which leaves routing access to the south row's port 1 pins. The power grid
 has met4 and met5 straps over the whole core, joins each SRAM's met4 supply
 pins to met5, and has its supply pins on met5 at the west and east edges
 (114 pin shapes for each rail), where the chip grid feeds it. On the
-workload (150.6 mW, 5 mW for each SRAM) the static drop is 0.23% on each
-rail against 2% (runs/, Sign-off excerpts).
+workload (147.9 mW in release 1.1, 5 mW for each SRAM) the static drop is
+0.24% on each rail against 2% (runs/, Sign-off excerpts).
+
+Ring table placement
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the ring table's 128 entries, its clock gate and 52 flip-flops (word
+0, the valid flag and word 1), stands in a column of its own: 128 columns of
+18.2 um across the strip, the flops one above the other on the strip's
+middle 53 rows with the gate on the middle one, and each bit on the same row
+in every column. Each gated clock then stays in its column, and each bit's
+write data and entry select run along that bit's row. The placement stage
+finds the entries by name (flow/table_entries.tcl), orders the columns by
+the entry select's fan-in (a walk back from the fetched copy of word 0 bit 0
+meets the entries in the groups of 16 that every bit's select shares), fixes
+the cells for global placement and releases them to legalization and repair
+after it. The write data fan-out and the selects are placed and buffered
+around them; they run on axi_clk's 25 ns, and the core reads the fetched
+copy, not the select. Release 1.0 left the table to the placer, which
+ordered it by bit and spread each entry's flops over 2,023 um of the strip,
+so its gates needed 2,267 buffers; now they need 580 (runs/, Clock trees of
+release 1.1).
