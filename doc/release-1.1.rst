@@ -98,6 +98,15 @@ the RTL, the four-state reset check, the floorplan check and the view check
 (largest port slack difference 7 ps, tolerance 20 ps). The commits
 after ``42e8037`` change comments, documents and run records.
 
+The release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a
+clean clone of commit ``f0255e6``, rebuilt the same design from the
+committed files in 88 minutes and ended SIGNOFF PASS with 31 checks passing
+and none failing. All 18 items of its record check passed, each figure
+equal to the recorded one; all eight committed views, SHA256SUMS among them,
+equalled the ones it built; and the project's own checks passed (runs/,
+Release run). The commits after ``f0255e6`` change only the README, doc/
+and runs/.
+
 .. list-table:: Main figures, sign-off run of ``42e8037``
    :header-rows: 1
 

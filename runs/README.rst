@@ -203,6 +203,17 @@ the last row.
      - 11 tiles at the middle gap's mouths
      - 0 router, 0 DRC with density
      - 1,018,801
+   * - release run of release 1.1 on a clean clone, figures compared with
+       signoff.csv (:doc:`release`)
+     - ``f0255e6``
+     - sign-off
+     - +0.711 (sign-off, ss)
+     - 0.000
+     - +0.146 at ff
+     - not recorded
+     - not recorded
+     - 0 router, 0 DRC with density
+     - 1,018,801
 
 The pictures in runs/images are drawn by scripts/layout_maps.py (make
 layout_images): layout.png and congestion.png from the global route of the
@@ -213,5 +224,6 @@ scripts/layout_maps.py from the DEF and report that the stage wrote before
 its check.
 signoff.csv is written by the sign-off command itself (``make signoff
 SIGNOFF_FLAGS=--record``) with the figures of the run on ``42e8037``
-(release 1.1); release 1.0's figures, from the run on ``c5ae738``, are in
-its history.
+(release 1.1); the release run on ``f0255e6`` compared its figures with it
+and found them equal. Release 1.0's figures, from the run on ``c5ae738``,
+are in the file's history.

@@ -1,6 +1,79 @@
 Release run
 ===========
 
+Release 1.1
+-----------
+
+The release run of release 1.1 was ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean clone of commit ``f0255e6``, with an
+empty build folder. It rebuilt every result from the committed files
+(synthesis, scan, floorplan, the ring table placed by entry, placement,
+clock trees, routing, repair, fill, GDS and the hand-off views), ran
+``signoff run signoff/acm_backend.toml --release`` in both modes on the
+routed design, and then the project's own checks. It took 88 minutes and
+ended SIGNOFF PASS, with 31 checks passing and none failing.
+
+It compared its main figures with runs/signoff.csv, written by the run on
+``42e8037``: all 18 items of the record check passed, and each figure equals
+the recorded one. Of the 92 figures in the two runs' reports, only the RTL
+simulation time differs (9.4 s against 10.6 s). The rebuilt check found the
+eight committed views equal to the ones just built, SHA256SUMS among them,
+so the GDS, final netlist and three SPEF files named there are the ones
+this run built. The goals of release 1.1 passed, 8 of 8, with the clock
+power recorded without a bound (15.792 mW).
+
+Verdicts (notes left out, they are those of the run on ``42e8037``; see
+the release notes of release 1.1, Open items)::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      8 of 8 items passed, 3 s
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        14 of 14 items passed, 25 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  grid         7 of 7 items passed, 114 s
+   PASS  structure    7 of 7 items passed, 130 s
+   PASS  coverage     3 of 3 items passed, 200 s
+   PASS  antenna      1 of 1 items passed, 251 s
+   PASS  macros       7 of 7 items passed, 252 s
+   PASS  crossings    4 of 4 items passed, 293 s
+   PASS  placement    4 of 4 items passed, 346 s
+   PASS  equiv        6 of 6 items passed, 380 s
+   PASS  parasitics   3 of 3 items passed, 407 s
+   PASS  electrical   19 of 19 items passed, 408 s
+   PASS  slack        45 of 45 items passed, 454 s
+   PASS  corners      12 of 12 items passed, 532 s
+   PASS  exceptions   3 of 3 items passed, 676 s
+   PASS  constrained  19 of 19 items passed, 677 s
+   PASS  clocks       16 of 16 items passed, 677 s
+   PASS  sdc          21 of 21 items passed, 679 s
+   PASS  gatesim      20 of 20 items passed, 772 s
+   PASS  routing      6 of 6 items passed, 851 s
+   PASS  power        4 of 4 items passed, 863 s
+   PASS  ir           2 of 2 items passed, 1108 s
+   PASS  mutants      2 of 2 items passed, 1155 s
+   PASS  lvs          10 of 10 items passed, 1958 s
+   PASS  drc          3 of 3 items passed, 3759 s
+   PASS  rtl          7 of 7 items passed, 4270 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS acm_backend: 31 passed; not applicable: frozen, levels, faults
+
+The project's own checks in the same make signoff::
+
+   SCAN SHIFT PASS: 16 chains, 14972 flops, 1177 cycles
+   Verdict: EQUIVALENT (exit 0)                               (make equiv-final)
+   XCHECK PASS: 13 control outputs known in 464 checked cycles
+   check_floorplan: die 2350.60 x 1574.88 um, 3701913 um2 (goal at most 3702000)
+   check_floorplan: utilization 50.2% of 1840035 um2 (at most 58%)
+   check_floorplan: pass
+   check_views: slow, typical and fast passed, largest difference 7 ps (tolerance 20 ps)
+
+Release 1.0
+-----------
+
 The release run of release 1.0 was ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` on a clean clone of commit ``2c6903d``, with an
 empty build folder. It rebuilt every result from the committed files
