@@ -1,0 +1,173 @@
+# Release 1.2 functional ECO on release 1.1's routed database
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/acm_backend.v
+ECO_COPIED := $(RTL_FILES) tb/acm_backend_tb.sv $(wildcard tb/models/*.v) tests/gen_cases.py tests/test_model.py \
+  $(wildcard model/*.py) design.json
+
+.PHONY: eco-source eco-synth eco-cases
+
+# Patched copy of the sources
+# Each patch must apply exactly, with no offset or fuzz, or the copy is not made.
+# The bench runs from the project's root, so the copy's design description and
+# bench are then pointed at the copy's files.
+eco-source: $(ECO_DIR)/source.stamp
+
+$(ECO_DIR)/source.stamp: $(ECO_PATCHES) $(ECO_COPIED)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 -F0 -N --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
+	    | tee /dev/stderr | (! grep -q 'offset\|fuzz'); \
+	done
+	sed -i -E 's#"(rtl|tb|tests|model)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json $(ECO_SRC)/tb/acm_backend_tb.sv
+	touch $@
+
+$(ECO_RTL_FILES): $(ECO_DIR)/source.stamp
+
+# Reference netlist
+# The patched RTL goes through the release's synthesis script unchanged, with
+# the release's constraints and a tighter bound on the counters' cones.
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_SYNTH_NETLIST): FUNC_SDC := constraints/acm_backend_eco_synthesis.sdc
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/source.stamp $(SYNTH_CONFIG) constraints/acm_backend_eco_synthesis.sdc $(FUNC_SDC) $(COMMON_SDC) \
+  $(MACRO_LIBS) $(BANK_LEF) tools/synth.tcl
+	$(run-synthesis)
+
+
+# Bench cases from the patched model
+# Only the expectations that the counter rule changes may differ from the
+# release's cases, and the comparison fails on any other difference.
+eco-cases: $(ECO_DIR)/cases.stamp
+
+$(ECO_DIR)/cases.stamp: $(ECO_DIR)/source.stamp eco/compare_cases.py
+	rm -rf $(ECO_SRC)/tests/cases
+	python3 $(ECO_SRC)/tests/gen_cases.py --k 3
+	python3 eco/compare_cases.py tests/cases $(ECO_SRC)/tests/cases
+	touch $@
+
+# Registers whose next state the patch changes, and the two it adds
+# The idle term of the AXI slave feeds its handshake flops and the enables of
+# the request registers, and the deduction feeds the three counters.
+ECO_REGISTERS := u_status_registers.frames_demapped* u_status_registers.frames_aborted* \
+  u_status_registers.header_errors* u_axi_slave.write_accept u_axi_slave.s_axi_arready \
+  u_axi_slave.s_axi_bvalid u_axi_slave.word_address* u_axi_slave.write_data* \
+  u_axi_slave.counter_request u_status_registers.counter_taken
+ECO_PLAN := $(ECO_DIR)/patch/plan.tcl
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+
+.PHONY: eco-plan eco-layout eco-gds eco-views eco-corner-reports
+
+# Patch plan
+# The cones come from the reference netlist, and the cells that they leave
+# dead are counted on the release's routed netlist.
+eco-plan: $(ECO_PLAN)
+
+$(ECO_PLAN): eco/plan_patch.py $(ECO_SYNTH_NETLIST) $(PNR_DIR)/final.v
+	python3 eco/plan_patch.py --reference $(ECO_SYNTH_NETLIST) --layout $(PNR_DIR)/final.v \
+	  --liberty $(CELL_LIB_SLOW) $(BANK_LIB) --registers $(ECO_REGISTERS) --out $(@D)
+
+# ECO stage on the release's final database
+# The repair of the patch aims at the release's worst setup slack at ss
+# (+0.711 ns), which the ECO may lower by 0.010 ns at most.
+ECO_SETUP_MARGIN := 0.75
+eco-layout: $(ECO_PNR_DIR)/final.odb
+
+$(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v &: eco/functional_eco.tcl \
+  flow/backend_common.tcl $(ECO_PLAN) $(PNR_DIR)/final.odb
+	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports
+	@echo "layout: functional ECO"
+	ECO_START=$(PNR_DIR)/final.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PLAN=$(ECO_PLAN) RESULTS_DIR=$(ECO_PNR_DIR) \
+	  REPORTS_DIR=$(ECO_PNR_DIR)/reports LOG_DIR=$(ECO_PNR_DIR)/logs \
+	  bash -o pipefail -c '$(PNR) eco/functional_eco.tcl 2>&1 | tee $(ECO_PNR_DIR)/logs/eco.log'
+
+eco-gds: $(ECO_PNR_DIR)/final.gds
+
+$(ECO_PNR_DIR)/final.gds: scripts/merge_gds.py $(ECO_PNR_DIR)/final.def
+	@echo "layout: ECO GDS"
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_PNR_DIR)/final.def --lyt $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --out $@ \
+	  2>&1 | tee $(ECO_PNR_DIR)/logs/gds.log
+
+# Views and corner reports of the ECO's layout
+# The release's rules run on the ECO's folder, which holds no earlier stage,
+# so its final database is taken as it stands.
+ECO_SUBMAKE = $(MAKE) PNR_DIR=$(ECO_PNR_DIR) -o $(ECO_PNR_DIR)/final.odb -o $(ECO_PNR_DIR)/final.def \
+  -o $(ECO_PNR_DIR)/final.v -o $(ECO_PNR_DIR)/final.gds
+
+eco-views: $(ECO_PNR_DIR)/final.gds
+	$(ECO_SUBMAKE) views
+
+eco-corner-reports: $(ECO_PNR_DIR)/final.odb
+	$(ECO_SUBMAKE) corner_reports
+
+# Own checks on the ECO's netlist
+# The equivalence check proves the ECO's netlist against the patched RTL.
+.PHONY: eco-equiv-final eco-scan-shift eco-xcheck-netlist eco-check-floorplan eco-check-views
+eco-equiv-final: SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-equiv-final: RTL_FILES := $(ECO_RTL_FILES)
+eco-equiv-final: $(ECO_SYNTH_NETLIST) $(ECO_PNR_DIR)/final.v
+	$(call run-equivalence,$(ECO_PNR_DIR)/final.v,equiv_final)
+
+eco-scan-shift: $(ECO_PNR_DIR)/final.v
+	$(MAKE) scan-shift NETLIST=$(ECO_PNR_DIR)/final.v
+
+eco-xcheck-netlist: $(ECO_PNR_DIR)/final.v
+	$(call run-xcheck,netlist $(ECO_PNR_DIR)/final.v)
+
+eco-check-floorplan: $(ECO_PNR_DIR)/final.def
+	$(MAKE) check_floorplan CHECK_DEF=$(ECO_PNR_DIR)/final.def
+
+eco-check-views: $(ECO_PNR_DIR)/final.gds
+	$(ECO_SUBMAKE) check-views
+
+# Committed views of release 1.2
+ECO_VIEWS_DIR := views/1.2
+
+.PHONY: eco-views-commit
+eco-views-commit: eco-views
+	@mkdir -p $(ECO_VIEWS_DIR)
+	cp $(addprefix $(ECO_PNR_DIR)/views/,$(COMMITTED_VIEWS)) $(ECO_VIEWS_DIR)/
+	@echo "views: copied $(words $(COMMITTED_VIEWS)) files to $(ECO_VIEWS_DIR)/"
+
+# Sign-off of the ECO
+# The patched copy, the reference netlist and the ECO are made again from the
+# committed files, on the release's final database as make left it.
+ECO_SIGNOFF_CONFIG := signoff/acm_backend_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/eco
+
+.PHONY: signoff-eco eco-function-checks
+signoff-eco:
+	rm -rf $(ECO_DIR)
+	$(MAKE) eco-cases eco-gds
+	$(MAKE) eco-views
+	status=0; \
+	for step in "signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)" \
+	    "$(MAKE) eco-scan-shift" "$(MAKE) eco-equiv-final" "$(MAKE) eco-xcheck-netlist" \
+	    "$(MAKE) eco-check-floorplan" "$(MAKE) eco-check-views"; do \
+	  echo "signoff: $$step"; \
+	  if ! $$step; then echo "signoff: FAILED $$step"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Both sign-offs, the release's first
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+# Source checks of the ECO's configuration on the patched copy
+eco-function-checks: $(ECO_DIR)/cases.stamp
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out build/signoff/eco_function
