@@ -2,34 +2,42 @@
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/acm_backend.v
-ECO_COPIED := $(RTL_FILES) tb/acm_backend_tb.sv $(wildcard tb/models/*.v) tests/gen_cases.py tests/test_model.py \
+ECO_TEST_FILES := tb/acm_backend_tb.sv $(wildcard tb/models/*.v) tests/gen_cases.py tests/test_model.py \
   $(wildcard model/*.py) design.json
 
 .PHONY: eco-source eco-synth eco-cases
 
 # Patched copy of the sources
 # Each patch must apply exactly, with no offset or fuzz, or the copy is not made.
-# The bench runs from the project's root, so the copy's design description and
+# The RTL and the bench are patched in two steps, so that a change to the
+# tests alone leaves the reference netlist and the layout as they are. The
+# bench runs from the project's root, so the copy's design description and
 # bench are then pointed at the copy's files.
+define apply-patch
+echo "eco: applying $(1)"
+patch -p1 -F0 -N --no-backup-if-mismatch -d $(ECO_SRC) < $(1) | tee /dev/stderr | (! grep -q 'offset\|fuzz')
+endef
+
+$(ECO_DIR)/rtl.stamp: eco/rtl.patch $(RTL_FILES)
+	rm -rf $(ECO_SRC)/rtl
+	mkdir -p $(ECO_SRC)
+	cp --parents $(RTL_FILES) $(ECO_SRC)/
+	$(call apply-patch,eco/rtl.patch)
+	touch $@
+
 eco-source: $(ECO_DIR)/source.stamp
 
-$(ECO_DIR)/source.stamp: $(ECO_PATCHES) $(ECO_COPIED)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 -F0 -N --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
-	    | tee /dev/stderr | (! grep -q 'offset\|fuzz'); \
-	done
+$(ECO_DIR)/source.stamp: $(ECO_DIR)/rtl.stamp eco/tests.patch $(ECO_TEST_FILES)
+	rm -rf $(addprefix $(ECO_SRC)/,tb tests model design.json)
+	cp --parents $(ECO_TEST_FILES) $(ECO_SRC)/
+	$(call apply-patch,eco/tests.patch)
 	sed -i -E 's#"(rtl|tb|tests|model)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json $(ECO_SRC)/tb/acm_backend_tb.sv
 	touch $@
 
-$(ECO_RTL_FILES): $(ECO_DIR)/source.stamp
+$(ECO_RTL_FILES): $(ECO_DIR)/rtl.stamp
 
 # Reference netlist
 # The patched RTL goes through the release's synthesis script unchanged, with
@@ -39,7 +47,7 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 $(ECO_SYNTH_NETLIST): SYNTH_DIR := $(ECO_SYNTH_DIR)
 $(ECO_SYNTH_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_SYNTH_NETLIST): FUNC_SDC := constraints/acm_backend_eco_synthesis.sdc
-$(ECO_SYNTH_NETLIST): $(ECO_DIR)/source.stamp $(SYNTH_CONFIG) constraints/acm_backend_eco_synthesis.sdc $(FUNC_SDC) $(COMMON_SDC) \
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/rtl.stamp $(SYNTH_CONFIG) constraints/acm_backend_eco_synthesis.sdc $(FUNC_SDC) $(COMMON_SDC) \
   $(MACRO_LIBS) $(BANK_LEF) tools/synth.tcl
 	$(run-synthesis)
 

@@ -283,6 +283,14 @@ def main():
         for name in sorted(dead):
             plan.write(f"patch_dead {{{name}}}\n")
 
+    # List the frozen check's exceptions for the ECO's configuration
+    names = sorted(added) + sorted(dead)
+    with open(arguments.out / "frozen_except.toml", "w") as fragment:
+        fragment.write("except = [\n")
+        for start in range(0, len(names), 4):
+            fragment.write("  " + ", ".join(f'"{name}"' for name in names[start:start + 4]) + ",\n")
+        fragment.write("]\n")
+
     masters = collections.Counter(master for master, _ in cone.values())
     with open(arguments.out / "plan.rpt", "w") as report:
         lines = [

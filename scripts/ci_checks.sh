@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(model function synthesis no-512 equivalence-synth four-state proofs placement floorplan
+steps=(model function eco-function synthesis no-512 equivalence-synth four-state proofs placement floorplan
   scan-shift no-512-placed equivalence-placed early four-state-netlist)
 
 # Clear the results of an earlier run
@@ -31,8 +31,12 @@ step() {
 # They need no build result and take longest, mostly in the mutant runs. Each
 # side runs one tool at a time, with THREADS (4) threads, two single-threaded
 # proofs, or synthesis and placement at FLOW_THREADS (8), so the run stays
-# within 12 threads.
-step function make function-checks &
+# within 12 threads. The ECO's configuration follows the release's, on the
+# patched copy of the RTL and bench.
+(
+  step function make function-checks
+  step eco-function make eco-function-checks
+) &
 function_pid=$!
 
 # Run the other steps in order

@@ -154,9 +154,62 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Release 1.1's final database is the ECO's start
+# The exceptions are the two flops that the patch adds to the clock trees and
+# the cells that it leaves dead, as make eco-plan lists them in
+# build/eco/patch/frozen_except.toml from release 1.1's netlist.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the patch adds the counter request flop on axi_clk and the taken flop on clk, and removes the old cones of the changed registers, which no other cell reads"
+except = [
+  "u_axi_slave.counter_request", "u_status_registers.counter_taken", "_059645_", "_059650_",
+  "_059652_", "_059653_", "_073433_", "_073434_",
+  "_073435_", "_073436_", "_073437_", "_073438_",
+  "_073439_", "_073440_", "_073441_", "_073442_",
+  "_073443_", "_073444_", "_073445_", "_073446_",
+  "_073447_", "_073591_", "_073592_", "_073593_",
+  "_073594_", "_073595_", "_073596_", "_073597_",
+  "_073598_", "_073599_", "_073600_", "_073601_",
+  "_073602_", "_073603_", "_073604_", "_073605_",
+  "_073606_", "_073607_", "_073608_", "_073609_",
+  "_073610_", "_073611_", "_073612_", "_073613_",
+  "_073614_", "_073615_", "_073616_", "_073617_",
+  "_073618_", "_073619_", "_073620_", "_085278_",
+  "_086158_", "_093972_", "_093973_", "_093975_",
+  "_093976_", "_093977_", "_093979_", "_093980_",
+  "_093981_", "_093982_", "_093983_", "_093984_",
+  "_093985_", "_094034_", "_094039_", "_094040_",
+  "_094041_", "_094042_", "_094043_", "_094044_",
+  "_094045_", "_094046_", "_094047_", "_094048_",
+  "_094105_", "_094106_", "_094107_", "_094108_",
+  "_094109_", "_094110_", "_094111_", "_094112_",
+  "_094113_", "_094114_", "_094115_", "_094116_",
+  "_094117_", "_094118_", "_094119_", "_094120_",
+  "_094121_", "_094122_", "_094123_", "_094124_",
+  "_094125_", "_094126_", "_094127_", "_094128_",
+  "_094129_", "_094130_", "_094131_", "_094132_",
+  "_094133_", "_094134_", "_094135_", "_097812_",
+  "_099549_", "_099772_", "_101809_", "_104797_",
+  "_104798_", "_104800_", "_104801_", "_104802_",
+  "_104803_", "hold143265", "hold143283", "hold143287",
+  "hold143291", "hold143299", "hold143315", "hold143317",
+  "hold143440", "hold143462", "hold143464", "hold143551",
+  "hold143560", "hold143648", "hold143735", "hold143739",
+  "hold143742", "hold143745", "hold144438", "hold144455",
+  "hold144459", "hold144466", "hold144480", "hold144542",
+  "hold144552", "hold144600", "load_slew113045", "load_slew116496",
+  "load_slew118119", "load_slew118120", "load_slew118122", "load_slew118520",
+  "load_slew119823", "load_slew120529", "rebuffer124940", "rebuffer124941",
+  "rebuffer124942", "rebuffer124943", "rebuffer124944", "rebuffer124945",
+  "rebuffer125600", "rebuffer125601", "rebuffer125603", "rebuffer125604",
+  "rebuffer125605", "rebuffer127224", "rebuffer127225", "rebuffer128550",
+  "rebuffer128551", "rebuffer133691", "rebuffer133694", "rebuffer133695",
+  "rebuffer135123", "rebuffer135124", "rebuffer135612", "rebuffer136287",
+  "rebuffer136288", "rebuffer138384", "rebuffer138385", "rebuffer138645",
+  "remap132337", "remap132338", "remap132738", "remap138130",
+  "remap138131", "remap138309", "remap138310", "remap138311",
+  "remap138849", "remap138850",
+]
 
 # Goals of release 1.2
 # No existing cell moves, and the patch adds at most twice the cells that the
