@@ -92,6 +92,36 @@ printf '%s\n' \
 cd $(realpath $(SYNTH_DIR)) && $(EQUIV_EXE) --config $(2)/job.yaml
 endef
 
+# Prove the netlist $(1) against the netlist $(2) in job folder $(3) below the synthesis folder
+# Both sides are gate-level, so the job has no hints of the synthesis stages.
+define run-equivalence-netlists
+rm -rf $(SYNTH_DIR)/$(3)
+mkdir -p $(SYNTH_DIR)/$(3)
+touch $(SYNTH_DIR)/$(3)/boxes
+for side in reference:$(2) netlist:$(1); do \
+  perl -0777 -pe 's/^(module\s+acm_backend\b.*?\);)/$$1 =~ s{,\s*scan_out\b}{}r/mse; s/^(\s*)output(\s.*?)\bscan_out;/$$1wire$$2scan_out;/m' \
+    $${side#*:} > $(SYNTH_DIR)/$(3)/$${side%%:*}.v; \
+done
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['$(3)/reference.v', '$(3)/boxes']" \
+  "  - ['$(3)/netlist.v', '$(3)/boxes']" \
+  "verilog_design1_top: acm_backend" \
+  "verilog_design2_top: acm_backend" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [clk, axi_clk]" \
+  "control_rule: off" \
+  "constants: {scan_en: 0, test_mode: 0}" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQUIV_BUDGET_S)" \
+  "report_json: $(3)/report.json" \
+  "log_file: $(3)/eqcheck.log" > $(SYNTH_DIR)/$(3)/job.yaml
+cd $(realpath $(SYNTH_DIR)) && $(EQUIV_EXE) --config $(3)/job.yaml
+endef
+
 space := $(subst ,, )
 comma := ,
 
