@@ -313,3 +313,63 @@ runs.
      - Integration notes, insertion by clock and corner for release 1.1;
        ``make check-views`` on the 1.1 models passed at ss, tt and ff, the
        largest port slack difference 7 ps against 20 ps.
+
+Release 1.2 counter write-back
+------------------------------
+
+The plan for the counter write-back was read against the requirements, the
+plan and the RTL of the AXI slave and the status registers, for faults in
+normal operation, at resets, and against the sign-off and CI budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A deduction driven by ``write_accept``, which the AXI reset clears at
+       once, can act on the clk edge in the middle of the handshake and then
+       lose the handshake to a reset, so the counter changes with no write
+       accepted. A reset just before that edge puts the request inside the
+       counters' setup window, and a count can tear.
+     - serious
+     - The request is an axi_clk flop of its own, set by ``write_accept``
+       for a counter address on the edge that completes the handshake, and
+       reset from the AXI domain's read reset, so it changes only on axi_clk
+       edges. The response waits one axi_clk cycle for the deduction. The
+       specification gives the outcome for a reset in each cycle. The flop
+       is a scan flop on an axi_clk chain and is listed under the frozen
+       check's exceptions.
+     - Bench run ``counters``: axi_rst_n asserted in each clk cycle from two
+       before e0 to e6, over the three counters with non-zero counts,
+       checking the handshake, the response and the count; it passes on the
+       patched RTL. The count between clk edges is not checked, because the
+       simulation has no delays.
+   * - E2
+     - Clearing a counter on a write loses the events between software's
+       read and its clear: at full rate a report comes every 1,120 cycles,
+       so about one interval in 14 loses a frame.
+     - serious
+     - A write subtracts its bits 15:0, and software writes back the value
+       it read. No flop is added for this.
+     - Bench run ``counters``: for each counter, a read, reports or aborts
+       in the gap, the write-back, and a second read that must equal the
+       events since the first; it passes on the patched RTL.
+   * - E3
+     - Release 1.1's only counter write is to a zero count before any
+       frame, so a mutant that holds the deduction at 0 or moves it by an
+       edge would pass CI and fail first in the release run, where the
+       mutant check has no margin.
+     - serious
+     - The bench writes back non-zero counts with a report or abort on each
+       clk edge from e0 to e6 around the deduction, and CI runs the ECO
+       configuration's mutant and coverage checks on every landing.
+     - Sign-off source checks of ``acm_backend_eco`` on the patched copy:
+       mutants 27 of 30 and 19 of 20, with no survivor in the new logic,
+       and 16 faults placed by hand in the new logic all caught; coverage
+       99.85% of lines and 99.34% of branches. CI time: see runs/, Counter
+       write-back ECO.

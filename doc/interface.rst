@@ -229,7 +229,8 @@ arready, and rvalid follows with the data and stays high until rready. A
 write and a read that are both waiting are taken one after the other, the
 write first. Every response is OKAY. wstrb is ignored: every write is a whole
 word. Reads of unmapped addresses return 0, and writes to read-only or
-unmapped addresses are ignored.
+unmapped addresses are ignored. A write to a frame counter is answered one
+axi_clk cycle later than other writes (see Counter write-back).
 
 Register map
 ~~~~~~~~~~~~
@@ -260,19 +261,19 @@ Register map
      - [15:0] HDR_MIN, the header decision threshold
    * - 0x404
      - FRAMES_DEMAPPED
-     - RO
+     - RW
      - 0
-     - [15:0] count of frames demapped, wrapping
+     - [15:0] count of frames demapped, wrapping; a write subtracts
    * - 0x408
      - FRAMES_ABORTED
-     - RO
+     - RW
      - 0
-     - [15:0] count of aborted frames, wrapping
+     - [15:0] count of aborted frames, wrapping; a write subtracts
    * - 0x40C
      - HEADER_ERRORS
-     - RO
+     - RW
      - 0
-     - [15:0] count of complete frames not demapped, wrapping
+     - [15:0] count of complete frames not demapped, wrapping; a write subtracts
    * - 0x410
      - LAST_REPORT
      - RO
@@ -296,6 +297,38 @@ they count appears at the status ports, and FACTOR at the latest 100 cycles
 after the frame's last LLR word. The counters, LAST_REPORT and FACTOR belong
 to the core domain: they follow core reset, and while the core is in reset they read as their reset
 values.
+
+Counter write-back
+~~~~~~~~~~~~~~~~~~
+
+From release 1.2, a write to FRAMES_DEMAPPED, FRAMES_ABORTED or
+HEADER_ERRORS subtracts the written bits 15:0 from that counter, modulo
+2^16; bits 31:16 are ignored. Release 1.1 ignores such writes and answers
+them OKAY. To measure over an interval, read a counter, and at the end of the
+interval read it again and write back the value read: the count then holds
+exactly the events that came after the read, and none is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a report or abort reaches the status ports in the clk cycle of the
+       deduction
+     - it is counted in that same cycle
+   * - a read accepted after the write's response
+     - returns the new count or a later one
+   * - axi_rst_n asserted before the write handshake completes
+     - no deduction and no response
+   * - axi_rst_n asserted after the handshake completes
+     - the deduction is made, and the response is lost to the reset
+   * - a write while the core is in reset, or whose deduction falls in the
+       first clk cycle after it
+     - accepted and answered, with no effect on the counters
+
+The deduction acts on the second clk edge after the edge at which the
+handshake completes, one clk edge before bvalid rises, and the count never
+changes between clk edges. The specification gives the timing edge by edge.
 
 Resets
 ------

@@ -653,3 +653,150 @@ copy, not the select. Release 1.0 left the table to the placer, which
 ordered it by bit and spread each entry's flops over 2,023 um of the strip,
 so its gates needed 2,267 buffers; now they need 580 (runs/, Clock trees of
 release 1.1).
+
+Counter write-back
+------------------
+
+Release 1.2 lets software restart FRAMES_DEMAPPED, FRAMES_ABORTED and
+HEADER_ERRORS without a core reset. A write to one of them subtracts the
+written bits 15:0 from that counter, modulo 2^16, so software that writes back
+the value it has just read starts a new interval and keeps every event that
+came after its read. The interface specification gives the rule as software
+sees it. The change is made as a functional ECO on release 1.1's routed
+database, and the RTL of release 1.1 stays as it is; eco/rtl.patch holds the
+change, and make applies it to a copy under build/eco.
+
+Timing of a deduction
+~~~~~~~~~~~~~~~~~~~~~
+
+Number the clk edges of a counter write e0, e1, e2 and so on, with e0 the
+axi_clk edge at which ``write_accept`` rises. axi_clk edges are the even
+ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - What happens
+   * - e0
+     - ``write_accept`` (awready, wready) rises; the address and data are
+       taken
+   * - e2
+     - the handshake completes and ``write_accept`` falls; the axi_clk flop
+       ``counter_request`` rises for a counter address
+   * - e3
+     - the counter takes count + event − value; ``counter_taken`` rises
+   * - e4
+     - ``s_axi_bvalid`` rises; ``counter_request`` falls
+   * - e5
+     - ``counter_taken`` falls
+
+The event is 1 when a report that the counter counts reaches the status
+ports on the same edge e3, so no event is lost or counted twice. The
+deduction acts on e3 alone, because ``counter_taken`` follows the request one
+clk edge later and blocks it on e4. A counter write's response comes one
+axi_clk cycle later than a CONTROL write's, and the slave starts no other
+transaction while ``counter_request`` is high, so a read that is accepted
+after the response returns the new count or a later one. The request
+crosses from axi_clk to clk with no synchronizer, as a path between related
+clocks: ``counter_request`` is launched at e2 and the counters take it at e3,
+12.5 ns later, and the address and data are held from e0 to the next
+transaction. No multicycle path is declared.
+
+Resets around a deduction
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``counter_request`` resets from the AXI domain's read reset, the flip-flop
+after the reset synchronizer, so an AXI reset clears it only on an axi_clk
+edge and clk never sees it fall between edges. ``counter_taken`` resets high
+from the core's read reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - axi_rst_n falls in
+     - Handshake
+     - Deduction
+     - Response
+   * - the clk cycle before e0, or earlier
+     - none
+     - none
+     - none
+   * - e0 to e1, or e1 to e2
+     - none, because ``write_accept`` clears at once
+     - none
+     - none
+   * - e2 to e3
+     - complete
+     - on e3, because ``counter_request`` holds until e4
+     - lost to the reset
+   * - e3 to e4
+     - complete
+     - done on e3
+     - lost to the reset
+   * - after e4
+     - complete
+     - done on e3
+     - cleared by the reset if still pending
+
+A deduction therefore happens exactly when the handshake completes, and the
+count never changes between clk edges. A counter write while the core is in
+reset is accepted and answered and has no effect, because the counters are
+held at 0 and ``counter_taken`` at 1. A request that is still high when the
+core leaves reset finds ``counter_taken`` high and is ignored.
+
+The adders
+~~~~~~~~~~
+
+Each counter adds its event and the complement of the written value with a
+carry in, and an event in the cycle of a deduction takes one off the value
+first. The upper byte is added twice, with and without the lower byte's
+carry, and that carry picks one sum. The patch's cells are placed into the
+finished AXI strip, where in the first trials the wires and rebuffers added
+about 3 ns to these paths over synthesis's estimate, so the reference netlist
+is synthesized with the counters' cones bounded to 6.5 ns
+(constraints/acm_backend_eco_synthesis.sdc). A plain 16-bit add, as synthesis
+left it without the bound, missed setup at ss by 0.51 to 1.24 ns on the
+extracted ECO layout (runs/, Counter write-back ECO).
+
+The patch
+~~~~~~~~~
+
+make eco-plan plans the patch from the reference netlist before the ECO runs,
+and counts on release 1.1's routed netlist the cells that it leaves dead. The
+ECO stage copies each changed register's fan-in cone from the reference
+netlist, by register name, up to registers, ports and macros. A register pin
+that the reference drives straight from a port or a register, and that the
+layout already drives from the same one through buffers, keeps its wiring, so
+the AXI write data keeps the hold buffers of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned
+   * - registers whose next state changes
+     - 88: the three counters (48), ``write_accept``, ``s_axi_arready`` and
+       ``s_axi_bvalid`` (the idle term), ``word_address`` (10) and
+       ``write_data`` (27 bits, their enable)
+   * - register pins rewired
+     - 98: 61 D and 37 DE
+   * - cells copied from the reference netlist
+     - 604
+   * - flip-flops added
+     - 2: ``counter_request`` (axi_clk) and ``counter_taken`` (clk), as scan
+       flops (sdfrtp, sdfstp)
+   * - cells added, at most
+     - 1,212, twice the 606 above
+   * - cells left dead and removed
+     - 184: 115 gates of the old counter and enable logic and 69 buffers on
+       their nets (26 rebuffers, 25 hold buffers, 10 remap buffers and 8 slew
+       buffers)
+   * - cells moved
+     - 0
+
+Each added flop hangs on the nearest leaf of its own clock's tree, takes its
+reset from the nearest register on the same reset net, and is stitched into
+a chain of its own domain ahead of the nearest scan flop on the same leaf, by
+a local rewire, so that chain grows by one. Reset synchronizer stages are
+passed over for both.

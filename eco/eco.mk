@@ -1,5 +1,9 @@
 # Release 1.2 functional ECO on release 1.1's routed database
 
+# The ECO's views and reports are made by the release's rules in a second make
+# on the ECO's folder, which sets ECO_VIEWS_ONLY and reads none of this file.
+ifeq ($(ECO_VIEWS_ONLY),)
+
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -107,10 +111,9 @@ $(ECO_PNR_DIR)/final.gds: scripts/merge_gds.py $(ECO_PNR_DIR)/final.def
 	  2>&1 | tee $(ECO_PNR_DIR)/logs/gds.log
 
 # Views and corner reports of the ECO's layout
-# The release's rules run on the ECO's folder, which holds no earlier stage,
-# so its final database is taken as it stands.
-ECO_SUBMAKE = $(MAKE) PNR_DIR=$(ECO_PNR_DIR) -o $(ECO_PNR_DIR)/final.odb -o $(ECO_PNR_DIR)/final.def \
-  -o $(ECO_PNR_DIR)/final.v -o $(ECO_PNR_DIR)/final.gds
+# The release's rules run on the ECO's folder, which holds no earlier stage
+# of the release's flow, so the final database is taken as it stands there.
+ECO_SUBMAKE = $(MAKE) PNR_DIR=$(ECO_PNR_DIR) ECO_VIEWS_ONLY=1 -o $(ECO_PNR_DIR)/7_eco2.odb
 
 eco-views: $(ECO_PNR_DIR)/final.gds
 	$(ECO_SUBMAKE) views
@@ -160,7 +163,7 @@ signoff-eco:
 	$(MAKE) eco-views
 	status=0; \
 	for step in "signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)" \
-	    "$(MAKE) eco-scan-shift" "$(MAKE) eco-equiv-final" "$(MAKE) eco-xcheck-netlist" \
+	    "$(MAKE) eco-scan-shift" "$(MAKE) eco-equiv-final" "$(MAKE) eco-equiv-reference" "$(MAKE) eco-xcheck-netlist" \
 	    "$(MAKE) eco-check-floorplan" "$(MAKE) eco-check-views"; do \
 	  echo "signoff: $$step"; \
 	  if ! $$step; then echo "signoff: FAILED $$step"; status=1; fi; \
@@ -179,3 +182,11 @@ signoff:
 eco-function-checks: $(ECO_DIR)/cases.stamp
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out build/signoff/eco_function
+
+# Equivalence of the ECO's netlist with the reference netlist
+.PHONY: eco-equiv-reference
+eco-equiv-reference: SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-equiv-reference: $(ECO_SYNTH_NETLIST) $(ECO_PNR_DIR)/final.v
+	$(call run-equivalence-netlists,$(ECO_PNR_DIR)/final.v,$(ECO_SYNTH_NETLIST),equiv_reference)
+
+endif

@@ -34,9 +34,13 @@ def main():
     print(f"patch_map: {len(added)} cells added, {len(removed)} removed")
 
     # Frame the patch with a margin
-    xs = [cell[2] for cell in added + removed]
-    ys = [cell[3] for cell in added + removed]
-    frame = (min(xs) - MARGIN, min(ys) - MARGIN, max(xs) + MARGIN, max(ys) + MARGIN)
+    # The frame takes the middle 96% of the changed cells, so that a few
+    # buffers at the ports do not shrink the picture to the whole die.
+    xs = sorted(cell[2] for cell in added + removed)
+    ys = sorted(cell[3] for cell in added + removed)
+    low = len(xs) // 50
+    high = len(xs) - 1 - low
+    frame = (xs[low] - MARGIN, ys[low] - MARGIN, xs[high] + MARGIN, ys[high] + MARGIN)
     canvas = layout_maps.Canvas(frame)
 
     # Draw the kept cells, then the changes on top
