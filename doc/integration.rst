@@ -6,7 +6,9 @@ for each corner, netlist, SPEF and an SDC for each mode. This document tells
 you what the block needs from the chip around it. It describes release 1.1,
 whose layout is the one signed off on commit ``42e8037``; release 1.1 keeps
 release 1.0's RTL, outline, banks and pins and rebuilds the clock trees
-(acm_backend release 1.1).
+(acm_backend release 1.1). Release 1.2 is an ECO on release 1.1's layout that
+adds the counter write-back; what it changes for the chip is in Release 1.2
+at the end of this document.
 
 Clocks
 ------
@@ -410,3 +412,60 @@ The read register and the bank select take cycles 9 and 10, one cycle more
 than a select ahead of a single register would. The first LLR leaves at
 cycle 33, within the 44 that the requirements allow, so 11 cycles of margin
 remain.
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on release 1.1's routed layout. The outline,
+the pins and their order, the banks, the power grid and both clock trees are
+release 1.1's, and no existing cell has moved. Its views are built from the
+ECO's layout by ``make eco-views`` into build/eco/pnr/views/ and committed in
+views/1.2/ beside release 1.1's in views/.
+
+Register change
+~~~~~~~~~~~~~~~
+
+FRAMES_DEMAPPED (0x404), FRAMES_ABORTED (0x408) and HEADER_ERRORS (0x40C)
+become read-write: a write subtracts its bits 15:0 from the counter, and its
+response comes one axi_clk cycle later than other writes. Software written
+for release 1.1 that writes to these addresses must be checked, because the
+writes were ignored before. The interface specification gives the rule.
+
+Port timing of the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch changes the AXI slave's handshake logic and the counters, so the
+AXI ports' arcs move. ``eco/compare_views.py`` compares the committed
+models of the two releases; the larger moves are below (ss model, with the
+ff model in parentheses). Every other arc moved by less than 0.1 ns at ss
+and 30 ps at ff, the clocks' insertion by less than 40 ps, and clk's
+minimum period in the ff model from 3.97 to 4.06 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - Change from release 1.1
+   * - s_axi_awready, s_axi_wready
+     - clock to output
+     - +0.42 ns (+0.13 ns) later
+   * - s_axi_bvalid, s_axi_arready
+     - clock to output
+     - +0.26 and +0.14 ns (+0.08 and +0.05 ns) later
+   * - s_axi_awvalid, s_axi_wvalid
+     - setup
+     - 0.89 and 0.71 ns (0.33 and 0.29 ns) less
+   * - s_axi_arvalid, s_axi_bready
+     - setup
+     - 0.41 and 0.39 ns (0.13 and 0.17 ns) more
+   * - s_axi_awaddr, s_axi_araddr
+     - setup
+     - from 0.41 ns less to 0.40 ns more, by bit (0.15 ns either way)
+   * - s_axi_awaddr, s_axi_araddr
+     - hold
+     - from 0.43 ns less to 0.42 ns more, by bit (0.15 ns either way)
+
+Re-time the AXI interface on the 1.2 models. The block's own constraints are
+met with the same margins as release 1.1 (setup +0.711 ns at ss, hold
++0.146 ns at ff), and the AXI ports still meet the 11.25 ns budget.

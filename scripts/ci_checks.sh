@@ -28,16 +28,15 @@ step() {
 }
 
 # Start the sign-off source checks beside the other steps
-# They need no build result and take longest, mostly in the mutant runs. Each
-# side runs one tool at a time, with THREADS (4) threads, two single-threaded
-# proofs, or synthesis and placement at FLOW_THREADS (8), so the run stays
-# within 12 threads. The ECO's configuration follows the release's, on the
-# patched copy of the RTL and bench.
-(
-  step function make function-checks
-  step eco-function make eco-function-checks
-) &
+# They need no build result and take longest, mostly in the mutant runs. The
+# release's configuration runs with THREADS (4) threads and the ECO's, on the
+# patched copy of the RTL and bench, with 3, while the other steps run one
+# tool at a time with two single-threaded proofs or synthesis and placement
+# at FLOW_THREADS (8), so the run stays within 15 threads.
+step function make function-checks &
 function_pid=$!
+step eco-function make eco-function-checks THREADS=3 &
+eco_function_pid=$!
 
 # Run the other steps in order
 step model make test-model
@@ -54,7 +53,7 @@ step equivalence-placed make equiv-placed
 step early make early
 step four-state-netlist make xcheck-netlist
 
-wait "$function_pid"
+wait "$function_pid" "$eco_function_pid"
 
 # Count the results
 # A step that left no result counts as failed.
