@@ -121,6 +121,14 @@ eco-views: $(ECO_PNR_DIR)/final.gds
 eco-corner-reports: $(ECO_PNR_DIR)/final.odb
 	$(ECO_SUBMAKE) corner_reports
 
+# Picture of the patched region
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR_DIR)/images/patch.png
+
+$(ECO_PNR_DIR)/images/patch.png: eco/patch_map.py scripts/layout_maps.py $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def
+	@mkdir -p $(@D)
+	python3 eco/patch_map.py $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def $@ $(SC_LEF) $(ADDITIONAL_LEFS)
+
 # Own checks on the ECO's netlist
 # The equivalence check proves the ECO's netlist against the patched RTL.
 .PHONY: eco-equiv-final eco-scan-shift eco-xcheck-netlist eco-check-floorplan eco-check-views

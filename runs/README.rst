@@ -214,6 +214,56 @@ the last row.
      - not recorded
      - 0 router, 0 DRC with density
      - 1,018,801
+   * - release 1.2 ECO, first trial: three-operand ripple add
+       (:doc:`counter_eco`)
+     - working tree
+     - ECO route
+     - -1.528 (global routes, ss)
+     -
+     - +0.145 at ff
+     - n/a
+     - n/a
+     - 0 router
+     - 820 cells added
+   * - release 1.2 ECO, prefix add in the RTL (:doc:`counter_eco`)
+     - working tree
+     - ECO extracted
+     - -0.508 (ECO stage, ss)
+     - -1.180
+     - +0.162 at ff
+     - n/a
+     - n/a
+     - 0 router
+     - 1,021 cells added
+   * - release 1.2 ECO, byte carry select (:doc:`counter_eco`)
+     - working tree
+     - ECO extracted
+     - -1.238 (ECO stage, ss)
+     - -18.850
+     - +0.162 at ff
+     - n/a
+     - n/a
+     - 0 router
+     - 906 cells added
+   * - release 1.2 ECO, carry select, cones bounded to 6.5 ns, partial
+       sign-off (:doc:`counter_eco`)
+     - ``57fe69f``
+     - sign-off frozen, equiv, slack
+     - +0.711 (sign-off, ss)
+     - 0.000
+     - +0.146 at ff
+     - n/a
+     - n/a
+     - 0 router
+     - 959 cells added, 184 removed
+
+The ECO rows' area column gives the patch's own cells; the ECO starts from
+release 1.1's final database and runs no global route of the whole design.
+The first three ECO trials were made on RTL patches that the fourth
+replaced, and eco/rtl.patch in ``57fe69f`` is the fourth; eco_patch.png
+draws the fourth's patched region from its final DEF (make eco-picture):
+kept cells grey, removed cells outlined in red, copied cone cells blue, the
+patch's repair buffers cyan and the two added flops green.
 
 The pictures in runs/images are drawn by scripts/layout_maps.py (make
 layout_images): layout.png and congestion.png from the global route of the

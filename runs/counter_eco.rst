@@ -99,7 +99,7 @@ new synthesis of the same RTL: synthesis repeats itself exactly on the same
 RTL, but with the patched RTL 546 of the 552 product registers get another
 structure, even without the 6.5 ns bound. The equivalence check has no
 engine that settles two multiplier structures, so the item stands in
-signoff/pending as a fault of the command. The own checks stand in:
+tb/pending as a fault of the command. The own checks stand in:
 
 * ``make eco-equiv-reference`` proves the ECO's netlist equal to the
   reference netlist (EQUIVALENT, about a minute).
