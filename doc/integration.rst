@@ -422,6 +422,14 @@ release 1.1's, and no existing cell has moved. Its views are built from the
 ECO's layout by ``make eco-views`` into build/eco/pnr/views/ and committed in
 views/1.2/ beside release 1.1's in views/.
 
+Scan chains
+~~~~~~~~~~~
+
+The patch adds ``counter_request`` to chain 0, which grows to 977 flops, and
+``counter_taken`` to chain 7, which grows to 905. The other chains, the scan
+pins and the shift mode are release 1.1's, and the longest chain still has
+977 flops (14,974 in all).
+
 Register change
 ~~~~~~~~~~~~~~~
 
@@ -437,9 +445,9 @@ Port timing of the models
 The patch changes the AXI slave's handshake logic and the counters, so the
 AXI ports' arcs move. ``eco/compare_views.py`` compares the committed
 models of the two releases; the larger moves are below (ss model, with the
-ff model in parentheses). Every other arc moved by less than 0.1 ns at ss
-and 30 ps at ff, the clocks' insertion by less than 40 ps, and clk's
-minimum period in the ff model from 3.97 to 4.06 ns.
+ff model in parentheses). Every other arc moved by less than 0.09 ns at ss
+and 0.03 ns at ff, the clocks' insertion by less than 0.04 ns, and clk's
+minimum period in the ff model from 3.97 to 4.03 ns.
 
 .. list-table::
    :header-rows: 1
@@ -449,22 +457,29 @@ minimum period in the ff model from 3.97 to 4.06 ns.
      - Change from release 1.1
    * - s_axi_awready, s_axi_wready
      - clock to output
-     - +0.42 ns (+0.13 ns) later
+     - 0.39 ns (0.12 ns) later
    * - s_axi_bvalid, s_axi_arready
      - clock to output
-     - +0.26 and +0.14 ns (+0.08 and +0.05 ns) later
+     - 0.29 and 0.13 ns (0.08 and 0.04 ns) later
    * - s_axi_awvalid, s_axi_wvalid
      - setup
-     - 0.89 and 0.71 ns (0.33 and 0.29 ns) less
+     - 1.00 and 0.84 ns (0.34 and 0.31 ns) less
    * - s_axi_arvalid, s_axi_bready
      - setup
-     - 0.41 and 0.39 ns (0.13 and 0.17 ns) more
-   * - s_axi_awaddr, s_axi_araddr
-     - setup
-     - from 0.41 ns less to 0.40 ns more, by bit (0.15 ns either way)
-   * - s_axi_awaddr, s_axi_araddr
+     - 0.39 and 0.40 ns (0.13 and 0.17 ns) more
+   * - s_axi_wvalid, s_axi_arvalid, s_axi_bready
      - hold
-     - from 0.43 ns less to 0.42 ns more, by bit (0.15 ns either way)
+     - 0.17, 0.19 and 0.51 ns (0.03, 0.04 and 0.15 ns) less
+   * - s_axi_awaddr
+     - setup, hold
+     - setup 0.06 to 0.41 ns less, hold 0.04 to 0.42 ns more, by bit
+       (0.03 to 0.16 and 0.04 to 0.15 ns)
+   * - s_axi_araddr
+     - setup, hold
+     - from 0.34 ns less to 0.38 ns more, by bit (0.12 to 0.14 ns either
+       way)
+
+The figures compare views/acm_backend_*.lib with views/1.2/acm_backend_*.lib.
 
 Re-time the AXI interface on the 1.2 models. The block's own constraints are
 met with the same margins as release 1.1 (setup +0.711 ns at ss, hold

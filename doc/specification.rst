@@ -775,28 +775,53 @@ the AXI write data keeps the hold buffers of release 1.1.
 
    * - Item
      - Planned
+     - Measured
    * - registers whose next state changes
      - 88: the three counters (48), ``write_accept``, ``s_axi_arready`` and
        ``s_axi_bvalid`` (the idle term), ``word_address`` (10) and
        ``write_data`` (27 bits, their enable)
+     - 88; equivalence with the reference netlist holds
    * - register pins rewired
      - 98: 61 D and 37 DE
+     - 98
    * - cells copied from the reference netlist
+     - 604
      - 604
    * - flip-flops added
      - 2: ``counter_request`` (axi_clk) and ``counter_taken`` (clk), as scan
        flops (sdfrtp, sdfstp)
+     - 2: ``counter_request`` in chain 0 (977 flops) and ``counter_taken``
+       in chain 7 (905 flops)
+   * - repair cells on the patch's nets
+     -
+     - 353
    * - cells added, at most
      - 1,212, twice the 606 above
+     - 959
    * - cells left dead and removed
      - 184: 115 gates of the old counter and enable logic and 69 buffers on
        their nets (26 rebuffers, 25 hold buffers, 10 remap buffers and 8 slew
        buffers)
-   * - cells moved
+     - 184, the same cells
+   * - cells moved, cells resized
      - 0
+     - 0, 0
 
-Each added flop hangs on the nearest leaf of its own clock's tree, takes its
-reset from the nearest register on the same reset net, and is stitched into
-a chain of its own domain ahead of the nearest scan flop on the same leaf, by
-a local rewire, so that chain grows by one. Reset synchronizer stages are
-passed over for both.
+The measured figures are the frozen check's of the sign-off run of release
+1.2 and the ECO stage's report (build/eco/pnr/reports/eco.rpt).
+
+Each added flop joins a leaf of its own clock's tree that is driven by a
+clkbuf_8 or clkbuf_16 and has room for one more pin, the one with a register
+nearest to the flop, and stands next to that register. The leaves were sized
+down to their loads, and few clk leaves reach the strip's top rows. It takes
+its reset from the nearest register on the same reset net, and is stitched
+into a chain of its own domain ahead of the nearest scan flop on the same
+leaf, by a local rewire, so that chain grows by one. Reset synchronizer
+stages are passed over for both.
+
+Every existing cell is locked while the new cells are legalized, and every
+net and cell but the patch's is dont_touch while the patch is repaired, so
+the repair can only size the new cells and buffer the new and rewired nets.
+After the detailed route the stage extracts the wires, and a second session
+sizes up the patch's drivers of any pin over the slew or capacitance limit,
+splits the nets of those with no larger size, and routes them again.

@@ -89,18 +89,22 @@ $(ECO_PLAN): eco/plan_patch.py $(ECO_SYNTH_NETLIST) $(PNR_DIR)/final.v
 	  --liberty $(CELL_LIB_SLOW) $(BANK_LIB) --registers $(ECO_REGISTERS) --out $(@D)
 
 # ECO stage on the release's final database
+# The second session sizes up the patch's drivers of any pin that the first
+# one's extraction finds over the slew or capacitance limit.
 # The repair of the patch aims at the release's worst setup slack at ss
 # (+0.711 ns), which the ECO may lower by 0.010 ns at most.
 ECO_SETUP_MARGIN := 0.75
 eco-layout: $(ECO_PNR_DIR)/final.odb
 
-$(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v &: eco/functional_eco.tcl \
+$(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v &: eco/functional_eco.tcl eco/eco_sizing.tcl \
   flow/backend_common.tcl $(ECO_PLAN) $(PNR_DIR)/final.odb
 	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports
 	@echo "layout: functional ECO"
 	ECO_START=$(PNR_DIR)/final.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PLAN=$(ECO_PLAN) RESULTS_DIR=$(ECO_PNR_DIR) \
 	  REPORTS_DIR=$(ECO_PNR_DIR)/reports LOG_DIR=$(ECO_PNR_DIR)/logs \
 	  bash -o pipefail -c '$(PNR) eco/functional_eco.tcl 2>&1 | tee $(ECO_PNR_DIR)/logs/eco.log'
+	RESULTS_DIR=$(ECO_PNR_DIR) REPORTS_DIR=$(ECO_PNR_DIR)/reports LOG_DIR=$(ECO_PNR_DIR)/logs \
+	  bash -o pipefail -c '$(PNR) eco/eco_sizing.tcl 2>&1 | tee $(ECO_PNR_DIR)/logs/eco_sizing.log'
 
 eco-gds: $(ECO_PNR_DIR)/final.gds
 

@@ -304,12 +304,61 @@ proc nearest {inst names} {
   return $best
 }
 # Reset synchronizer stages are passed over, so that the flops hang on
-# ordinary leaves of the tree.
+# ordinary leaves of the tree. The leaves were sized down to their loads,
+# and few clk leaves reach the strip's top rows, so a flop joins a leaf
+# driven by a clkbuf_8 or clkbuf_16 whose pins read at most 0.125 ns on
+# placed wires, the one with a register nearest to the flop, and moves next
+# to that register. On the trials the nearest register's leaf, 530 um off,
+# read 152.6 ps at the new flop at tt against the 150 ps limit, and the
+# nearest leaf buffer, a clkbuf_2, 0.58 ns at ss.
+proc strong_leaf {inst names} {
+  lassign [cell_xy $inst] x y
+  set leaves [dict create]
+  foreach name $names {
+    set other [find_register $name]
+    set net [[$other findITerm CLK] getNet]
+    lassign [cell_xy $other] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {[dict exists $leaves [$net getName]] && [lindex [dict get $leaves [$net getName]] 0] <= $distance} {
+      continue
+    }
+    dict set leaves [$net getName] [list $distance $other $net]
+  }
+  set best ""
+  set best_distance 1e30
+  dict for {name item} $leaves {
+    lassign $item distance other net
+    set strong 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {clkbuf_(8|16)$} [[[$iterm getInst] getMaster] getName]]} {
+        set strong 1
+      }
+    }
+    if {!$strong || $distance >= $best_distance} {
+      continue
+    }
+    if {[get_property [get_pins "[$other getName]/CLK"] slew_max] <= 0.125} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no clock leaf of [$inst getName] has a strong driver and room"
+  }
+  return $best
+}
+estimate_parasitics -placement
 dict for {name pin_names} $siblings {
   set inst [dict get $register_of $name]
   dict for {pin names} $pin_names {
     set names [lsearch -all -inline -not -regexp $names {_reset\.|read_flop_n}]
-    set other [nearest $inst $names]
+    if {$pin eq "CLK"} {
+      set other [strong_leaf $inst $names]
+      set target([$inst getName]) [cell_xy $other]
+      $inst setLocation {*}[$other getLocation]
+    } else {
+      set other [nearest $inst $names]
+    }
     set net [[$other findITerm $pin] getNet]
     [$inst findITerm $pin] connect $net
     touch $net
@@ -508,28 +557,54 @@ foreach inst [$block getInsts] {
 write_line "eco: [llength $added] cells added, $removed removed, $resized resized, $moved moved"
 write_line "eco: [dict size $touched] nets routed again"
 
-# Write the database, the DEF and the netlists
+# Write the routed database
+# The extraction below drops the router's patches from the database in
+# memory, so the sizing stage (eco/eco_sizing.tcl) reads this one.
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/final.odb
-write_def $::env(RESULTS_DIR)/final.def
-set physical_cells {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    if {[string match *__fill_* $name] || [string match *__decap_* $name] || [string match *__tap* $name]} {
-      lappend physical_cells $name
-    }
-  }
-}
-write_verilog -remove_cells $physical_cells $::env(RESULTS_DIR)/final.v
-write_verilog -include_pwr_gnd $::env(RESULTS_DIR)/final_pg.v
+write_db $::env(RESULTS_DIR)/eco_routed.odb
 
 # Extract the routed wires at both corners and time them
 foreach {corner rules} [list slow $::env(SLOW_RCX_RULES) fast $::env(FAST_RCX_RULES)] {
   extract_parasitics -ext_model_file $rules -allow_connection_faults
-  write_spef $::env(RESULTS_DIR)/final_$corner.spef
-  read_spef -corner $corner $::env(RESULTS_DIR)/final_$corner.spef
+  write_spef $::env(RESULTS_DIR)/eco_routed_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed_$corner.spef
 }
 report_corner_slack "eco: extracted" $report_file
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report_file
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 3 >> $report_file
+
+# List the patch's drivers of pins over the slew or capacitance limit
+# On the first trial sign-off read two of the patch's pins at 0.517 ns
+# against the 0.5 ns limit after the repair on global routes.
+set controls [get_ports {scan_en test_mode}]
+unset_case_analysis $controls
+with_output_to_variable limits {
+  report_check_types -max_slew -max_capacitance -violators -scenes slow
+}
+set_case_analysis 0 $controls
+set drivers [dict create]
+set over 0
+foreach line [split $limits "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+    continue
+  }
+  incr over
+  foreach driver [get_pins -of_objects [[get_pins $pin] net] -filter "direction == output"] {
+    set name [get_full_name [$driver instance]]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![dict exists $before [$inst getName]]} {
+      dict set drivers $name 1
+    }
+  }
+}
+write_line "eco: $over pins over the slew or capacitance limit, [dict size $drivers] of them driven by the patch's cells"
+
+# List the patch's cells for the sizing stage
+set file [open $::env(RESULTS_DIR)/eco_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![string match ECO_DECAP_* [$inst getName]]} {
+    puts $file [$inst getName]
+  }
+}
+close $file
+

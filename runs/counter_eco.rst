@@ -106,9 +106,38 @@ tb/pending as a fault of the command. The own checks stand in:
 * ``make eco-equiv-final`` proves the ECO's netlist equal to the patched RTL
   (EQUIVALENT, about 5 minutes).
 
-What was not run here
----------------------
+The first whole run
+-------------------
 
-The bench, gatesim, mutants, coverage, power, routing, DRC and LVS of the
-ECO's layout were not part of these runs. The whole sign-off run of release
-1.2 gives them.
+The first whole run of ``acm_backend_eco`` (``make signoff-eco
+SIGNOFF_FLAGS=--record`` on ``ccc1258``) was stopped after 30 minutes, with
+two failures that the ECO stage had not looked for::
+
+  FAIL  electrical   17 of 19 items passed, 678 s
+        fail slew/func/ss_100C_1v60: 2 pins over; worst eco_104950/B1 0.5166 ns (at most 0.5), eco_094458/Y 0.5166 ns (at most 0.5)
+  FAIL  clocks       14 of 16 items passed, 1056 s
+        fail slew/func/tt_025C_1v80: 152.6 ps (at most 150), u_status_registers.counter_taken/CLK; 1 of 14974 pins over
+  PASS  frozen       7 of 7 items passed, 1157 s
+  PASS  gatesim      22 of 22 items passed, 1361 s
+  PASS  mutants      2 of 2 items passed, 1777 s
+
+The repair on global routes had left one driver of the patch short for its
+extracted wire. The ECO stage now extracts the routed patch and lists the
+pins over the slew or capacitance limit, and a second session
+(eco/eco_sizing.tcl) sizes the patch's drivers up, splits the nets of those
+that have no larger size, and routes their nets again; on the next trial
+14 pins were over, one and3_4 could not grow and its net was split, and none
+was left.
+
+``counter_taken`` had joined the clk leaf of the nearest clk register,
+whose buffer, a clkbuf_16, stood 530 um away in the channel, because few clk
+leaves reach the strip's top rows. The leaves were sized down to their loads,
+so the nearest leaf buffer instead, a clkbuf_2, read 0.58 ns at ss on a
+trial. The flop now joins a leaf driven by a clkbuf_8 or clkbuf_16 whose pins
+read at most 0.125 ns on placed wires, the one with a register nearest to
+the flop's place, and moves next to that register. On the trial both new
+flops' clock pins read 0.108 and 0.102 ns at ss.
+
+Of the other checks, the 21 that had finished passed, among them bench,
+coverage, gatesim, mutants (27 of 30 and 19 of 20, survivors 10, 25, 31 and
+98, none in the new logic), frozen, slack, routing, power and ir.
