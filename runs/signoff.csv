@@ -15,3 +15,19 @@ acm_backend,setup_slack_ns,0.710828
 acm_backend,synth_cells,69474
 acm_backend,timed_endpoints,67918
 acm_backend,wire_length_um,4.66803e+06
+acm_backend_eco,bench_demap_cycles,1024
+acm_backend_eco,bench_frames_lost,0
+acm_backend_eco,bench_latency_cycles,33
+acm_backend_eco,cell_area_um2,1.02522e+06
+acm_backend_eco,core_area_um2,3.61933e+06
+acm_backend_eco,die_area_um2,3.70191e+06
+acm_backend_eco,excepted_endpoints,2204
+acm_backend_eco,exceptions,8
+acm_backend_eco,hold_slack_ns,0.145575
+acm_backend_eco,max_delays_ns,12.5
+acm_backend_eco,period_ns,12.5
+acm_backend_eco,power_mw,147.932
+acm_backend_eco,setup_slack_ns,0.710823
+acm_backend_eco,synth_cells,70810
+acm_backend_eco,timed_endpoints,67932
+acm_backend_eco,wire_length_um,4.77313e+06
