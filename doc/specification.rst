@@ -794,10 +794,10 @@ the AXI write data keeps the hold buffers of release 1.1.
        in chain 7 (905 flops)
    * - repair cells on the patch's nets
      -
-     - 353
+     - 349, and one buffer that splits a net after the route
    * - cells added, at most
      - 1,212, twice the 606 above
-     - 959
+     - 956
    * - cells left dead and removed
      - 184: 115 gates of the old counter and enable logic and 69 buffers on
        their nets (26 rebuffers, 25 hold buffers, 10 remap buffers and 8 slew

@@ -256,6 +256,18 @@ the last row.
      - n/a
      - 0 router
      - 959 cells added, 184 removed
+   * - release 1.2 ECO with the sizing session and strong clock leaves,
+       whole sign-off of ``acm_backend_eco`` (:doc:`counter_eco`,
+       :doc:`signoff_excerpts`)
+     - ``1ae66c9``
+     - sign-off
+     - +0.711 (sign-off, ss)
+     - 0.000
+     - +0.146 at ff
+     - n/a
+     - n/a
+     - 0 router, 0 DRC with density
+     - 956 cells added, 184 removed
 
 The ECO rows' area column gives the patch's own cells; the ECO starts from
 release 1.1's final database and runs no global route of the whole design.
@@ -272,8 +284,9 @@ placed design, final.png from the final DEF, all of ``42e8037`` (release
 check, which fails, so the two global route pictures were drawn by
 scripts/layout_maps.py from the DEF and report that the stage wrote before
 its check.
-signoff.csv is written by the sign-off command itself (``make signoff
-SIGNOFF_FLAGS=--record``) with the figures of the run on ``42e8037``
-(release 1.1); the release run on ``f0255e6`` compared its figures with it
-and found them equal. Release 1.0's figures, from the run on ``c5ae738``,
+signoff.csv is written by the sign-off command itself (``--record``): the
+rows of ``acm_backend`` with the figures of the run on ``42e8037`` (release
+1.1), which release 1.1's release run on ``f0255e6`` found equal, and the
+rows of ``acm_backend_eco`` with those of the run on ``1ae66c9`` (release
+1.2). Release 1.0's figures, from the run on ``c5ae738``,
 are in the file's history.

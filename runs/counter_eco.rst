@@ -141,3 +141,57 @@ flops' clock pins read 0.108 and 0.102 ns at ss.
 Of the other checks, the 21 that had finished passed, among them bench,
 coverage, gatesim, mutants (27 of 30 and 19 of 20, survivors 10, 25, 31 and
 98, none in the new logic), frozen, slack, routing, power and ir.
+
+The record run
+--------------
+
+On ``1ae66c9`` the ECO's layout and views were rebuilt by make from the
+committed files, and ``signoff run signoff/acm_backend_eco.toml --record``
+ended SIGNOFF OPEN after 64 minutes: 30 checks passed and only the
+equivalence check is open, as listed (runs/, Sign-off excerpts). The ECO
+stage's sizing session sized two of the patch's drivers and split one net,
+and left no pin over the limits::
+
+  eco: 14 pins over the slew or capacitance limit, 2 of them driven by the patch's cells
+  eco sizing: 3 cells sized or added, 1 nets split, 0 drivers still over the limits
+  eco sizing: final: slow corner, setup 0.479 ns (total 0.000 ns), hold 0.690 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth attempt, partial run
+     - Record run
+   * - cells added (planned 606, at most 1,212)
+     - 959
+     - 956
+   * - cells removed, resized, moved
+     - 184, 0, 0
+     - 184, 0, 0
+   * - nets rerouted
+     - 2,192
+     - 2,171
+   * - setup at ss, hold at ff (sign-off)
+     - +0.711, +0.146 ns
+     - +0.711, +0.146 ns
+   * - electrical, clocks
+     - not run
+     - pass (first whole run: 2 pins at 0.517 ns, one clock pin at 152.6 ps)
+   * - equiv
+     - 127 registers undecided
+     - the same 127, open as listed
+
+Checks seen to fail
+-------------------
+
+Each check that the ECO adds was run once on a bad input:
+
+* The patch step, on a copy of the RTL with one context line of
+  status_registers.sv changed (a hunk is rejected) and with one line added at
+  its top (the hunks apply with an offset): both stop with exit 1.
+* The ECO stage, on a plan that lists a live inverter (``_059618_``) among
+  the dead cells: it stops with ``eco: _059618_ is listed as dead but drives
+  _104475_``.
+* eco/compare_cases.py, on a changed LLR word, a counter read off by one, an
+  unknown case folder, a missing case, an extra line of reports and the
+  release's own cases: each fails and names the file and line.

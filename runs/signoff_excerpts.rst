@@ -1,6 +1,81 @@
 Sign-off excerpts
 =================
 
+Release 1.2
+-----------
+
+Excerpts of the whole sign-off run of ``acm_backend_eco`` on ``1ae66c9``:
+the patched copy, the reference netlist, the ECO's layout and its views
+rebuilt by make from the committed files on release 1.1's final database,
+then ``signoff run signoff/acm_backend_eco.toml --record`` at 8 threads, in
+both modes, in 64 minutes. The verdict is SIGNOFF OPEN: 30 checks passed
+and the goals 10 of 10, and the equivalence check is open as tb/pending's
+fault of the command. The project's own checks on the same layout all
+passed::
+
+   SCAN SHIFT PASS: 16 chains, 14974 flops, 1177 cycles       (ECO's netlist)
+   Verdict: EQUIVALENT (exit 0)                                (ECO's netlist against the patched RTL, make eco-equiv-final)
+   Verdict: EQUIVALENT (exit 0)                                (ECO's netlist against the reference netlist, make eco-equiv-reference)
+   XCHECK PASS: 13 control outputs known in 464 checked cycles  (reference netlist)
+   check_views: slow, typical and fast passed, largest difference 7 ps (tolerance 20 ps)
+
+Verdicts::
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 3 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  bench        15 of 15 items passed, 29 s
+   PASS  grid         7 of 7 items passed, 130 s
+   PASS  structure    7 of 7 items passed, 136 s
+   PASS  macros       7 of 7 items passed, 244 s
+   PASS  antenna      1 of 1 items passed, 254 s
+   PASS  crossings    4 of 4 items passed, 301 s
+   PASS  parasitics   3 of 3 items passed, 408 s
+   PASS  electrical   19 of 19 items passed, 410 s
+   PASS  slack        45 of 45 items passed, 421 s
+   PASS  placement    4 of 4 items passed, 424 s
+   PASS  corners      12 of 12 items passed, 470 s
+   PASS  coverage     3 of 3 items passed, 544 s
+   PASS  exceptions   3 of 3 items passed, 676 s
+   PASS  clocks       16 of 16 items passed, 678 s
+   PASS  constrained  19 of 19 items passed, 678 s
+   PASS  sdc          21 of 21 items passed, 680 s
+   PASS  frozen       7 of 7 items passed, 757 s
+   PASS  gatesim      22 of 22 items passed, 936 s
+   PASS  power        4 of 4 items passed, 1035 s
+   PASS  routing      6 of 6 items passed, 1120 s
+   PASS  mutants      2 of 2 items passed, 1258 s
+   PASS  ir           2 of 2 items passed, 1301 s
+   PASS  lvs          10 of 10 items passed, 2124 s
+   OPEN  equiv        5 of 6 items passed, 2322 s
+   PASS  drc          3 of 3 items passed, 3464 s
+   PASS  rtl          7 of 7 items passed, 3839 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+The open item and two notes, as printed::
+
+   OPEN  equiv        5 of 6 items passed, 2322 s
+         error registers: 127 of 14974 registers' next states are undecided:
+         u_soft_demapper.g_group[1].u_distance.g_slot[0].product_low[15], ... and 122 more
+         [open: tool: the equivalence check leaves 127 of 14,974 registers undecided, ...]
+   PASS  frozen       7 of 7 items passed, 757 s
+         note: placement: frozen.except allows 184 changes
+         note: clock_tree: frozen.except allows 2 changes
+   PASS  rtl          7 of 7 items passed, 3839 s
+         note: not a full proof: 971 of 45522 compare points rest on 20000 random cycles
+
+Figures of the run (report.json)::
+
+   cells_added 956, cells_removed 184, cells_resized 0, cells_moved 0, nets_rerouted 2171
+   setup_slack_ns 0.710823 (ss, func), hold_slack_ns 0.145575 (ff)
+   synth_cells 70810 (reference netlist), logic_cells 69967, placed_cells 94389
+   power_mw 147.93 (tt, workload), clock_power_mw 15.803
+   wire_length_um 4.7731e+06, cell_area_um2 1.0252e+06
+
 Release 1.1
 -----------
 
