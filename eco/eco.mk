@@ -20,9 +20,13 @@ ECO_TEST_FILES := tb/acm_backend_tb.sv $(wildcard tb/models/*.v) tests/gen_cases
 # tests alone leaves the reference netlist and the layout as they are. The
 # bench runs from the project's root, so the copy's design description and
 # bench are then pointed at the copy's files.
+# patch's report goes to a file of its own: a tee to /dev/stderr reopens a
+# redirected log and empties it.
 define apply-patch
 echo "eco: applying $(1)"
-patch -p1 -F0 -N --no-backup-if-mismatch -d $(ECO_SRC) < $(1) | tee /dev/stderr | (! grep -q 'offset\|fuzz')
+patch -p1 -F0 -N --no-backup-if-mismatch -d $(ECO_SRC) < $(1) > $(ECO_DIR)/patch.log
+cat $(ECO_DIR)/patch.log
+! grep -q 'offset\|fuzz' $(ECO_DIR)/patch.log
 endef
 
 $(ECO_DIR)/rtl.stamp: eco/rtl.patch $(RTL_FILES)
