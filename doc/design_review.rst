@@ -372,5 +372,5 @@ normal operation, at resets, and against the sign-off and CI budgets.
        mutants 27 of 30 and 19 of 20, with no survivor in the new logic,
        and 16 faults placed by hand in the new logic all caught; coverage
        99.85% of lines and 99.34% of branches; in the whole run on
-       ``1ae66c9`` the same 27 of 30 and 19 of 20. CI: 15 of 15 steps in 17
-       min 20 s on ``ccc1258``, beside a sign-off run.
+       ``1ae66c9`` the same 27 of 30 and 19 of 20. CI: 15 of 15 steps in 13
+       min 35 s on ``f894fa6``, beside the release run.

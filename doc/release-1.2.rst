@@ -114,11 +114,23 @@ ECO's netlist against the patched RTL and against the reference netlist,
 the four-state check on the reference netlist, and the view check of the
 1.2 models (largest difference 7 ps, tolerance 20 ps).
 
+The release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a
+clean clone of ``967ad9a``, rebuilt both levels from the committed files in
+173 minutes. ``acm_backend`` ended SIGNOFF PASS (31 checks), and
+``acm_backend_eco`` SIGNOFF FAIL with 31 checks passing and only the
+equivalence check failing, since the release bars let the listed fault of
+the command stand no more than any other open item. Both record checks
+passed 18 of 18, with every figure equal to the record but the RTL
+simulation time, both rebuilt checks passed, and the own checks passed on
+both levels (runs/, Release run). ``make signoff`` therefore fails on the
+ECO's equivalence check alone.
+
 CI runs the ECO configuration's lock, design, bench, mutant and coverage
 checks on the patched copy beside the release's: 15 of 15 steps passed on
-a clean clone of ``ccc1258`` in 17 minutes 20 seconds, beside a sign-off run
-(and in 23 minutes 32 seconds on ``1f446ce``, with the two source checks one
-after the other).
+a clean clone of ``f894fa6`` in 13 minutes 35 seconds, beside the release
+run (17 minutes 20 seconds on ``ccc1258`` beside a sign-off run, and 23
+minutes 32 seconds on ``1f446ce``, with the two source checks one after the
+other).
 
 Open items
 ----------

@@ -1,6 +1,80 @@
 Release run
 ===========
 
+Release 1.2
+-----------
+
+The release run of release 1.2 was ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean clone of commit ``967ad9a``, with an
+empty build folder, in 172 minutes 40 seconds. It rebuilt release 1.1's
+routed database from the committed files and ran its sign-off and own
+checks (``signoff-base``), then made the patched copy, the reference
+netlist, the ECO's layout and views and ran the ECO's sign-off and own
+checks (``signoff-eco``).
+
+* ``acm_backend`` ended SIGNOFF PASS at the release bars, with 31 checks
+  passing and none failing; its record check passed 18 of 18, and of the
+  92 figures of its report only the RTL simulation time differs from the
+  record run on ``42e8037`` (8.9 s against 10.6 s). Rebuilt 8 of 8.
+* ``acm_backend_eco`` ended SIGNOFF FAIL with 31 checks passing and one
+  failing: the equivalence check, whose 127 undecided multiplier registers
+  tb/pending lists as a fault of the command, and which the release bars do
+  not let stand open. Its record check passed 18 of 18, and of the 97
+  figures of its report only the RTL simulation time differs from the run
+  on ``1ae66c9`` (10.3 s against 11.3 s). Rebuilt 8 of 8: the views in
+  views/1.2/ and SHA256SUMS equal the ones just built.
+* The own checks passed on both: the scan shift (14,972 and 14,974 flops),
+  the equivalence of the final netlists with the RTL and of the ECO's
+  netlist with the reference netlist, the four-state checks, the view
+  checks (largest difference 7 ps), and the floorplan check of release
+  1.1's placement, whose lines the log lost and which was run again on the
+  same build after the run (pass, 14,972 of 14,972 scan flops on chains).
+
+make signoff therefore exits with a failure, from the ECO's equivalence
+check alone. The run's log lost its first part, up to the ECO's copy, to
+the patch step, which emptied the redirected log through a tee to
+/dev/stderr (fixed in ``b2c189f``, which changes no result); release 1.1's
+part was read from its report.json and the own checks' logs in the build
+folder.
+
+ECO verdicts at the release bars (notes left out)::
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 3 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  bench        15 of 15 items passed, 47 s
+   PASS  grid         7 of 7 items passed, 102 s
+   PASS  structure    7 of 7 items passed, 114 s
+   PASS  macros       7 of 7 items passed, 218 s
+   PASS  antenna      1 of 1 items passed, 222 s
+   PASS  crossings    4 of 4 items passed, 264 s
+   PASS  parasitics   3 of 3 items passed, 376 s
+   PASS  electrical   19 of 19 items passed, 377 s
+   PASS  placement    4 of 4 items passed, 378 s
+   PASS  slack        45 of 45 items passed, 391 s
+   PASS  corners      12 of 12 items passed, 410 s
+   PASS  coverage     3 of 3 items passed, 523 s
+   PASS  exceptions   3 of 3 items passed, 615 s
+   PASS  constrained  19 of 19 items passed, 617 s
+   PASS  clocks       16 of 16 items passed, 617 s
+   PASS  sdc          21 of 21 items passed, 619 s
+   PASS  frozen       7 of 7 items passed, 724 s
+   PASS  gatesim      22 of 22 items passed, 848 s
+   PASS  routing      6 of 6 items passed, 933 s
+   PASS  power        4 of 4 items passed, 969 s
+   PASS  ir           2 of 2 items passed, 1210 s
+   PASS  mutants      2 of 2 items passed, 1249 s
+   PASS  lvs          10 of 10 items passed, 2117 s
+   ERROR equiv        5 of 6 items passed, 2302 s
+   PASS  drc          3 of 3 items passed, 3818 s
+   PASS  rtl          7 of 7 items passed, 4779 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL acm_backend_eco (not signed off): 31 passed; failed: equiv; not applicable: levels, faults
+
 Release 1.1
 -----------
 
