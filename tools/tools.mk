@@ -122,6 +122,41 @@ printf '%s\n' \
 cd $(realpath $(SYNTH_DIR)) && $(EQUIV_EXE) --config $(3)/job.yaml
 endef
 
+# Register-paired comparison of the netlist $(1) (first) with the netlist $(2), in folder $(3)
+# Both netlists are cut at their registers and macros (eco/cut_registers.py), so
+# that each register's data, enable, clock and reset pins and each macro input
+# pin is an output of the same name on both sides, and eqcheck compares the two
+# combinational netlists point by point. Exit 1 (not equivalent) is an answer here;
+# tools/equiv_points.py writes the points that differ to $(4) and fails on any
+# other exit code or an incomplete report.
+EQUIV_POINT_LIMIT := 5000
+define run-register-comparison
+rm -rf $(3)
+mkdir -p $(3)/cut
+python3 eco/cut_registers.py --base $(1) --patched $(2) --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS) --out $(3)/cut
+touch $(3)/cut/boxes
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['cut/base.v', 'cut/boxes']" \
+  "  - ['cut/patched.v', 'cut/boxes']" \
+  "verilog_design1_top: acm_backend" \
+  "verilog_design2_top: acm_backend" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+  "registers: paired" \
+  "coarse_cells: true" \
+  "control_rule: off" \
+  "constants: {scan_en: 0, test_mode: 0}" \
+  "threads: $(THREADS)" \
+  "max_reported_differences: $(EQUIV_POINT_LIMIT)" \
+  "budget_wall_s: $(EQUIV_BUDGET_S)" \
+  "report_json: cut/report.json" \
+  "log_file: cut/eqcheck.log" > $(3)/cut/job.yaml
+status=0; cd "$$(realpath $(3))" && $(EQUIV_EXE) --config cut/job.yaml > cut/eqcheck.out 2>&1 || status=$$?; \
+  tail -n 3 cut/eqcheck.out; \
+  python3 $(CURDIR)/tools/equiv_points.py --exit $$status --report cut/report.json --cuts cut/cuts.tsv \
+    --limit $(EQUIV_POINT_LIMIT) --out $(abspath $(4))
+endef
+
 space := $(subst ,, )
 comma := ,
 
