@@ -6,8 +6,11 @@ patience = 3
 # clk and axi_clk come from one source with aligned rising edges
 related_clocks = [["clk", "axi_clk"]]
 
+# The reference netlist is release 1.1's synthesized netlist with the patch
+# spliced in (make eco-reference), so that logic outside the patch keeps the
+# structure that the ECO's layout implements.
 [files]
-synth = "build/eco/synth/acm_backend.v"
+synth = "build/eco/reference/acm_backend.v"
 def = "build/eco/pnr/final.def"
 gds = "build/eco/pnr/final.gds"
 
