@@ -4,8 +4,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(model function eco-function synthesis no-512 equivalence-synth four-state proofs placement floorplan
-  scan-shift no-512-placed equivalence-placed early four-state-netlist)
+steps=(eco-source model function eco-function synthesis no-512 equivalence-synth eco-reference eco-prove-reference
+  four-state proofs placement floorplan scan-shift no-512-placed equivalence-placed early four-state-netlist)
 
 # Clear the results of an earlier run
 mkdir -p build/ci
@@ -27,6 +27,11 @@ step() {
   fi
 }
 
+# Make the patched copy first
+# The ECO's source checks in the background and its reference netlist in the
+# foreground both read it, and neither may make it while the other reads.
+step eco-source make eco-source
+
 # Start the sign-off source checks beside the other steps
 # They need no build result and take longest, mostly in the mutant runs. The
 # release's configuration runs with THREADS (4) threads and the ECO's, on the
@@ -43,6 +48,8 @@ step model make test-model
 step synthesis make synth
 step no-512 make check-no512-synth
 step equivalence-synth make equiv-synth
+step eco-reference make eco-reference eco-reference-bad-inputs
+step eco-prove-reference make eco-prove-reference
 step four-state make xcheck
 step proofs make -j2 prove-labels prove-sign prove-pairs
 step placement make place
