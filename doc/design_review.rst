@@ -374,3 +374,113 @@ normal operation, at resets, and against the sign-off and CI budgets.
        99.85% of lines and 99.34% of branches; in the whole run on
        ``1ae66c9`` the same 27 of 30 and 19 of 20. CI: 15 of 15 steps in 13
        min 35 s on ``f894fa6``, beside the release run.
+
+Release 1.2.1 reference netlist
+-------------------------------
+
+The plan for the ECO's reference netlist was read against the requirements,
+the plan's sections on releases 1.2 and 1.2.1, the sign-off command's notes
+on its equiv, rtl and frozen checks, and release 1.2's ECO scripts, record
+and configuration, for faults along the whole chain of proofs that rests on
+a spliced netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Removing from the base the 184 cells that the ECO removes from the
+       layout. That count was made on release 1.1's routed netlist: 115
+       gates and 69 route-stage buffers (rebuffer, hold, remap and slew
+       buffers) that the synthesized base never had. A gate that is dead in
+       the layout only because repair moved its other loads to a copy still
+       drives an unchanged register in the base, and removing it leaves that
+       input undriven, which the check reads as 0. Both syntheses also
+       number cells and nets from the same counter, so copied names collide
+       with the base's, and no check of the command reads the structure of
+       ``files.synth``.
+     - serious
+     - The reference's own removed set is found on the rewired base by load
+       count, and the build stops on removing a cell that a load reads, on
+       a name that the base lacks, on an undriven input, on a net with two
+       drivers and on a name used twice. Copied gates and nets get the prefix
+       ``eco12_``. 184 stays the layout's figure.
+     - make eco-reference-bad-inputs: a live gate listed for removal, an
+       empty prefix, a derived list without ``counter_taken``, a base without
+       one gate and a base with one net driven twice each stop the build
+       with their own message (7 of 7 cases as expected, with the good
+       inputs). The layout's 184 cells given as a removal list stop it at the
+       first route-stage buffer. The reference removes 121 gates of its own,
+       among them all 115 gates of the layout's count.
+   * - F2
+     - A clean checkout's ``make signoff`` deletes build/eco and makes only
+       the cases, GDS and views again, so a spliced netlist on no make path
+       leaves ``files.synth`` missing. Writing the splice over the fresh
+       synthesis's path would change the cone source of the ECO's plan, and
+       with it the final netlist and GDS. The four-state check and the proofs
+       would stay on the fresh synthesis.
+     - serious
+     - The reference has a path of its own (build/eco/reference), built by
+       make eco-reference, which the ECO's sign-off target makes, with its
+       proof against the patched RTL, ahead of the command. The four-state
+       check moves to it; the own proof against the fresh synthesis stays,
+       as make eco-equiv-fresh. The tool notes' step table names each new
+       step.
+     - The record run of ``acm_backend_eco`` on ``efdc8f0``, which deleted
+       build/eco and made it again: the reference built and proved ahead of
+       the command, views/1.2/ rebuilt 8 of 8, and the ECO's frozen figures
+       equal to release 1.2's. The clean-checkout release run repeats it
+       (runs/, Release run).
+   * - F3
+     - The pending row for ``acm_backend_eco:equiv:registers`` matches every
+       failure of that item, so a broken splice would still print OPEN under
+       the old multiplier reason. The locked pending list holds one row,
+       ``*``, so an open item of the project can be listed plainly.
+     - serious
+     - The row left tb/pending in the change that switched ``files.synth``.
+       If equiv fails again, points.txt tells where: points in the patch
+       mean a wrong splice or cones; points in unchanged logic are set
+       against ``acm_backend``'s own equiv on the same base, and only that
+       evidence brings a ``tool:`` row back.
+     - ``signoff run signoff/acm_backend_eco.toml --only
+       equiv,rtl,gatesim,structure`` with an out folder of its own: equiv 6
+       of 6 items in 110 s, with no undecided point; then the record run on
+       ``efdc8f0``: equiv 6 of 6, SIGNOFF PASS, with tb/pending holding no
+       sign-off row.
+   * - F4
+     - The register list is written by hand and shared by the ECO's plan and
+       the splice. A later patch whose changed signal is registered outside
+       the patched module, or that changes a clock gate's enable or an enable
+       pin that the fresh flop lacks, would be missed by both, and equiv
+       would pass on the old logic.
+     - serious
+     - The changed points are derived by a register-paired comparison of the
+       base with the synthesis of the patched copy, both cut at every
+       register, latch, clock gate and macro, so that register pins, macro
+       input pins and outputs are all compared. The plan and the reference
+       build stop if the plan's list differs from the derived one. The
+       reference's proof against the patched RTL blocks the sign-off.
+     - make eco-points: 104 differing pins on 90 registers, equal to the
+       plan's list; the plan's list without ``s_axi_arready`` stops the
+       check; a derived list without ``frames_demapped[0]`` builds a
+       reference that the closing comparison finds different at that
+       register, and make deletes it. Both run in CI.
+   * - F5
+     - With release 1.1's synthesis fixed as the base, the next ECO on
+       release 1.2.1's layout would lack the counter patch in its reference:
+       unlisted, its registers fail equiv; listed again, their cones come
+       from a new fresh synthesis that may restructure them.
+     - serious
+     - The base is an input: the ``files.synth`` of the configuration whose
+       final database is the ECO's start, which make reads from that
+       configuration. For the next ECO that is this ECO's reference netlist,
+       which release 1.2.1's commit builds.
+     - The specification (Counter write-back, The reference netlist) names
+       the inputs; make stops if the start configuration's ``files.synth``
+       is not the release's synthesized netlist, so a change of start is
+       seen.

@@ -420,7 +420,9 @@ Release 1.2 is a functional ECO on release 1.1's routed layout. The outline,
 the pins and their order, the banks, the power grid and both clock trees are
 release 1.1's, and no existing cell has moved. Its views are built from the
 ECO's layout by ``make eco-views`` into build/eco/pnr/views/ and committed in
-views/1.2/ beside release 1.1's in views/.
+views/1.2/ beside release 1.1's in views/. Release 1.2.1 changes only the
+reference netlist that the ECO is signed off against; its layout and views
+are release 1.2's, byte for byte, so nothing below changes for the chip.
 
 Scan chains
 ~~~~~~~~~~~

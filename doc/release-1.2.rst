@@ -1,6 +1,12 @@
 acm_backend release 1.2
 =======================
 
+These notes describe release 1.2 as it was released (tag ``v1.2``, commit
+``967ad9a``). Release 1.2.1 found that its open equivalence item was a fault
+of the reference netlist, not of the sign-off command: the row has left
+tb/pending, and the ECO is signed off against a reference spliced into
+release 1.1's synthesis (release notes of release 1.2.1).
+
 Release 1.2 lets software restart the frame counters. A write to
 FRAMES_DEMAPPED, FRAMES_ABORTED or HEADER_ERRORS subtracts the written bits
 15:0 from that counter, so software that writes back what it has just read

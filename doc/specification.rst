@@ -753,8 +753,8 @@ carry in, and an event in the cycle of a deduction takes one off the value
 first. The upper byte is added twice, with and without the lower byte's
 carry, and that carry picks one sum. The patch's cells are placed into the
 finished AXI strip, where in the first trials the wires and rebuffers added
-about 3 ns to these paths over synthesis's estimate, so the reference netlist
-is synthesized with the counters' cones bounded to 6.5 ns
+about 3 ns to these paths over synthesis's estimate, so the patched copy is
+synthesized with the counters' cones bounded to 6.5 ns
 (constraints/acm_backend_eco_synthesis.sdc). A plain 16-bit add, as synthesis
 left it without the bound, missed setup at ss by 0.51 to 1.24 ns on the
 extracted ECO layout (runs/, Counter write-back ECO).
@@ -762,10 +762,12 @@ extracted ECO layout (runs/, Counter write-back ECO).
 The patch
 ~~~~~~~~~
 
-make eco-plan plans the patch from the reference netlist before the ECO runs,
-and counts on release 1.1's routed netlist the cells that it leaves dead. The
-ECO stage copies each changed register's fan-in cone from the reference
-netlist, by register name, up to registers, ports and macros. A register pin
+make eco-plan plans the patch from the synthesis of the patched copy before
+the ECO runs, and counts on release 1.1's routed netlist the cells that it
+leaves dead. It runs only when its register list equals the derived list of
+changed registers (The reference netlist, below). The ECO stage copies each
+changed register's fan-in cone from the synthesis of the patched copy, by
+register name, up to registers, ports and macros. A register pin
 that the reference drives straight from a port or a register, and that the
 layout already drives from the same one through buffers, keeps its wiring, so
 the AXI write data keeps the hold buffers of release 1.1.
@@ -780,11 +782,12 @@ the AXI write data keeps the hold buffers of release 1.1.
      - 88: the three counters (48), ``write_accept``, ``s_axi_arready`` and
        ``s_axi_bvalid`` (the idle term), ``word_address`` (10) and
        ``write_data`` (27 bits, their enable)
-     - 88; equivalence with the reference netlist holds
+     - 88, equal to the derived list; equivalence with the reference
+       netlist holds
    * - register pins rewired
      - 98: 61 D and 37 DE
      - 98
-   * - cells copied from the reference netlist
+   * - cells copied from the synthesis of the patched copy
      - 604
      - 604
    * - flip-flops added
@@ -825,3 +828,118 @@ the repair can only size the new cells and buffer the new and rewired nets.
 After the detailed route the stage extracts the wires, and a second session
 sizes up the patch's drivers of any pin over the slew or capacitance limit,
 splits the nets of those with no larger size, and routes them again.
+
+The reference netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's equivalence check compares the ECO's final netlist
+with the configuration's synthesized netlist, register by register, and fails
+on any point that it cannot decide. Release 1.2 gave it a fresh synthesis of
+the patched copy. Synthesis builds the flat design as a whole, and the small
+patch in the AXI strip gave 546 of the demapper's 552 distance-multiplier
+product registers another structure, while the ECO's netlist keeps release
+1.1's; the check left 127 of them undecided, and release 1.2 did not sign off
+the ECO. Since release 1.2.1 the reference netlist is release 1.1's
+synthesized netlist with the patch spliced in, so that it differs from the
+netlist that the layout implements only in the patch, as an ECO's reference
+should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+   * - Base
+     - The ``files.synth`` of the configuration whose final database is the
+       ECO's start: for this ECO, ``acm_backend``'s, release 1.1's
+       synthesized netlist (build/synth/acm_backend.v), which ``acm_backend``'s
+       equivalence check already compares release 1.1's layout with. make
+       reads the path from that configuration. An ECO on release 1.2.1's
+       layout takes this ECO's reference netlist as its base, and release
+       1.2.1's commit keeps it buildable.
+   * - Changed points (make eco-points)
+     - Both the base and the synthesis of the patched copy are cut at every
+       register, latch, clock gate and macro (eco/cut_registers.py): each
+       output pin becomes an input and each input pin an output of the same
+       name on both sides. The equivalence checker compares the two cut
+       netlists point by point, which compares each register's data, enable,
+       clock and reset pins, each macro input pin and each output, with the
+       paired registers' outputs as common inputs. The points that differ are
+       the changed points (build/eco/compare/points.txt). A point that the
+       checker leaves open, any exit code but equal or not equal, or a list
+       as long as the job lets it report fails the step.
+   * - Register check (make eco-registers-check)
+     - The plan's register list, expanded on the patched synthesis, must
+       equal the registers of the changed points, and a changed output or
+       macro pin fails it, since the plan copies register cones only. The
+       patch plan and the reference build both wait for it.
+   * - Splice (make eco-reference)
+     - eco/build_reference.py reads only the base, the synthesis of the
+       patched copy and the changed points. It copies each changed register,
+       each register that only the patched synthesis has, and their fan-in
+       cones back to registers, macros, ports and constants, by register name.
+       Copied gates and nets get the prefix ``eco12_``, since both syntheses
+       number their cells from the same counter; a copied register keeps its
+       name and drives the base's nets. A changed macro input pin or output
+       is rewired to the copied cone in the same way. Then the base's gates
+       that no load reads are removed, found by load count on the rewired
+       base itself. The build stops on a removed cell that a load still
+       reads, an input that nothing drives, a net with two drivers, a name
+       used twice and a cone that reads a register that neither the base nor
+       the list has.
+   * - Closing comparison
+     - The reference is cut and compared with the synthesis of the patched
+       copy in the same way, and must be equal at every point, or make
+       deletes it. A changed register left out of the list fails here.
+   * - Proof (make eco-prove-reference)
+     - The reference and the ECO share the changed points and the cones, so
+       a fault there would be in both. The reference is proved equal to the
+       patched RTL, as a whole, with scan held off, by the project's
+       equivalence checker. ``make signoff`` runs this proof ahead of the
+       sign-off command and does not run the command if it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reference netlist (make eco-reference)
+     - ECO layout (make eco-plan and the ECO stage)
+   * - changed points
+     - 104 pins: 88 changed registers (51 on D alone, 27 on DE alone, 10 on
+       both) and the two added flops (CLK, D and reset each)
+     - the same 90 registers
+   * - cells copied
+     - 606, all of each changed pin's cone
+     - 604: a pin that the layout already drives from the same register or
+       port through buffers keeps its wiring
+   * - cells removed
+     - 121 gates of the base, all dead once the changed registers are
+       rewired; they include the 115 gates that the layout removes
+     - 184 cells of the routed netlist: the same 115 gates and 69 route-stage
+       buffers that the base never had
+   * - cells, macros aside
+     - 69,961 (the base 69,474, the fresh synthesis 70,810)
+     -
+
+The fresh synthesis of the patched copy keeps its own path
+(build/eco/synth/acm_backend.v). It is the source of the patch's cells for
+the plan and for the splice, so the ECO's database, netlist, GDS and views
+are those of release 1.2, and the one independently synthesized netlist
+that the ECO's netlist is proved against.
+
+The chain of proofs that signs off the ECO's function:
+
+- the reference netlist equals the synthesis of the patched copy, register
+  by register (the closing comparison), and the patched RTL, as a whole
+  (make eco-prove-reference, the project's equivalence checker);
+- the ECO's final netlist equals the reference netlist, register by register
+  (the sign-off command's equiv check, whose ``files.synth`` is the
+  reference);
+- the ECO's final netlist equals the patched RTL (the command's rtl check,
+  and make eco-equiv-final with the project's checker) and the synthesis of
+  the patched copy (make eco-equiv-fresh);
+- the four-state check runs on the reference netlist (make
+  eco-xcheck-netlist), and the command's gatesim check on the ECO's netlist.
+
+The figures are those of the reference build and the size check in the
+record run of release 1.2.1 on ``efdc8f0`` (runs/, Counter write-back ECO).

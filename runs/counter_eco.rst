@@ -195,3 +195,126 @@ Each check that the ECO adds was run once on a bad input:
 * eco/compare_cases.py, on a changed LLR word, a counter read off by one, an
   unknown case folder, a missing case, an extra line of reports and the
   release's own cases: each fails and names the file and line.
+
+Release 1.2.1: the reference netlist
+------------------------------------
+
+Release 1.2's ``acm_backend_eco`` did not sign off: the command's
+equivalence check left 127 product registers of the demapper undecided,
+because the reference netlist was a fresh synthesis of the patched copy,
+whose multipliers have another structure than release 1.1's, which the
+ECO's netlist keeps. Release 1.2.1 splices the patch into release 1.1's
+synthesized netlist instead (the specification, Counter write-back, The
+reference netlist). The runs below were made on the working tree of
+``e420458`` in a build folder of its own, beside the record run of
+``acm_backend``.
+
+Derivation of the changed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first job compared the base and the patched synthesis with registers
+paired, uncut. The checker gave no answer (exit 2): the two flops that
+only the patched netlist has have no partner, and 88 points rest on them. Placeholder flops of the same names in a copy of the base did
+not pair either, because no output reads them there. Cutting both netlists
+at every register, latch, clock gate and macro (eco/cut_registers.py) makes
+the job combinational: 50,056 register and macro pins, of which 34,433 are
+compared as outputs, and 163 ports. The checker compared all 34,596 points
+in 5 s and found 104 that differ::
+
+  cut: 50056 register and macro pins, 34433 compared; 50048 in the base, 50056 in the patched netlist
+  equiv_points: 104 points differ; written to build/eco/compare/points.txt
+  registers: the plan's 90 registers equal the derived list
+
+The 104 pins lie on 90 registers: 51 changed on D alone, 27 on DE alone, 10
+on both, and the two added flops on CLK, D and reset. No output and no macro
+pin changes, and no multiplier register differs: the 546 restructured
+product registers have the same next state in both syntheses, which the
+cut job decides where the uncut, sequential comparison of the command does
+not. A job that let the checker report 50 differences reported 50; one that
+let it report 1,000 reported the same 104.
+
+The splice and its checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-reference`` on the same inputs::
+
+  reference: 88 registers change, 2 are added, 0 macro pins and 0 outputs change
+  reference: cone cells copied: 606
+  reference: base cells removed: 121 (121 found dead, 0 listed)
+  reference: reference cells: 69969 (base 69482)
+  equiv_points: 0 points differ; written to build/eco/reference/points.txt
+  reference: equal to the synthesis of the patched copy, register by register
+
+The splice copies 606 cells where the ECO stage copies 604, because it
+copies every changed pin's whole cone, while the ECO keeps the layout's
+wiring where it already comes from the same register or port. Its 121
+removed gates include all 115 gates of the layout's 184 dead cells; the
+other six are counter gates that release 1.1's layout had already remapped
+away. ``make eco-prove-reference`` then proved the reference equal to the
+patched RTL (EQUIVALENT, 328 s at 4 threads, with the patched synthesis's
+stages as hints). The base and the patched synthesis made in this build
+folder equal, byte for byte, those of the main build.
+
+First equivalence run on the reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/acm_backend_eco.toml --only equiv,rtl,gatesim,structure``
+with an out folder of its own, on release 1.2's ECO layout and the spliced
+reference::
+
+  PASS  structure    7 of 7 items passed, 73 s
+  PASS  equiv        6 of 6 items passed, 110 s
+  PASS  gatesim      22 of 22 items passed, 310 s
+
+No point is undecided, so points.txt had nothing to read, and the ``tool:``
+row for ``acm_backend_eco:equiv:registers`` left tb/pending in the change
+that switched ``files.synth``. The rtl check of that run was stopped after
+gatesim to free the machine for the record runs, which run it whole.
+
+Bad inputs of the reference build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-reference-bad-inputs`` (in CI on every landing)::
+
+  pass  good inputs build: exit 0
+  pass  live cell _059049_ listed for removal: exit 1; reference: _059049_ is to be removed, but 13 loads still read its net _000653_
+  pass  empty prefix: exit 1; reference: the name _074633_ is used twice
+  pass  derived list without u_status_registers.counter_taken: exit 1; reference: u_status_registers.counter_taken feeds the patch but is neither in the base nor listed as changed
+  pass  plan's list without u_axi_slave.s_axi_arready: exit 1; registers: FAILED, the plan's list differs from the derived list
+  pass  base without _059049_: exit 1; reference: input D of u_soft_demapper.m_axis_llr_tvalid$_DFF_PP0_ reads net _000653_, which nothing drives
+  pass  base with _059046_ driving _000651_: exit 1; reference: net _000651_ has 2 drivers
+  bad inputs: 7 of 7 cases as expected
+  reference: FAILED, it differs from the synthesis of the patched copy at:
+  pin	u_status_registers.frames_demapped[0]	D
+  bad inputs: the closing comparison found frames_demapped[0] and make deleted the reference
+
+The last case builds from a derived list without ``frames_demapped[0]``:
+the splice leaves that register as the base has it, and the closing
+comparison finds it. Two more runs by hand: the plan's check, given the
+same short list, stops with ``registers: the plan lists
+u_status_registers.frames_demapped[0], but its next state does not change``;
+and the layout's 184 dead cells, given to the build as a removal list,
+stop it at the first route-stage buffer: ``reference: hold143265 is to be
+removed, but it is not a cell of the base``. tools/equiv_points.py, run by
+hand on the reports of the first jobs, fails on the uncut job's exit code
+2, which is no answer, on the job that let the checker report 50 (``50
+differences reach the job's limit of 50``) and on a report of differences
+given with exit code 0.
+
+Record runs of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-base THREADS=8 SIGNOFF_FLAGS=--record``, started on
+``fef1cd1``, rebuilt release 1.1's layout from the committed files and
+ended SIGNOFF PASS (30 checks, goals 8 of 8), with runs/signoff.csv's
+``acm_backend`` rows unchanged. Then ``make signoff-eco THREADS=8
+SIGNOFF_FLAGS=--record`` on ``efdc8f0`` rebuilt build/eco from nothing in
+85 minutes: the patched copy, its synthesis, the derived points (the same
+104), the reference netlist (equal to the one above but for its header's
+paths), the ECO's layout (views/1.2/ and its SHA256SUMS equal byte for
+byte, so the database, netlist, GDS and parasitics are release 1.2's), the
+proof of the reference against the patched RTL (EQUIVALENT in 6 minutes),
+and the command, which ended SIGNOFF PASS with 31 checks and goals 10 of 10
+in 65 minutes. equiv passed 6 of 6 items in 518 s. The only recorded figure
+that moved is synth_cells, from 70,810 to 69,961. The own checks passed
+(runs/, Sign-off excerpts).

@@ -28,6 +28,6 @@ acm_backend_eco,max_delays_ns,12.5
 acm_backend_eco,period_ns,12.5
 acm_backend_eco,power_mw,147.932
 acm_backend_eco,setup_slack_ns,0.710823
-acm_backend_eco,synth_cells,70810
+acm_backend_eco,synth_cells,69961
 acm_backend_eco,timed_endpoints,67932
 acm_backend_eco,wire_length_um,4.77313e+06

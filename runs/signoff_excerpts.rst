@@ -1,6 +1,78 @@
 Sign-off excerpts
 =================
 
+Release 1.2.1
+-------------
+
+Record run of ``acm_backend``: ``make signoff-base THREADS=8
+SIGNOFF_FLAGS=--record``, started on ``fef1cd1`` (the commits of release
+1.2.1 change no input of ``acm_backend``), which rebuilt release 1.1's
+routed database from the committed files and ran ``signoff run
+signoff/acm_backend.toml --record`` at 8 threads, in 75 minutes, and then
+the own checks. SIGNOFF PASS, 30 checks, goals 8 of 8; the 16 recorded
+figures equal those of runs/signoff.csv before the run, so the file did not
+change::
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  equiv        6 of 6 items passed, 333 s
+   PASS  gatesim      20 of 20 items passed, 791 s
+   PASS  mutants      2 of 2 items passed, 1219 s
+   PASS  lvs          10 of 10 items passed, 1966 s
+   PASS  drc          3 of 3 items passed, 3367 s
+   PASS  rtl          7 of 7 items passed, 4515 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS acm_backend: 30 passed; not applicable: frozen, levels, faults, record
+
+   SCAN SHIFT PASS: 16 chains, 14972 flops, 1177 cycles
+   Verdict: EQUIVALENT (exit 0)                                (make equiv-final)
+   XCHECK PASS: 13 control outputs known in 464 checked cycles  (synthesized netlist)
+   check_floorplan: pass
+   check_views: slow, typical and fast passed, largest difference 7 ps (tolerance 20 ps)
+
+Record run of ``acm_backend_eco`` on ``efdc8f0``: ``make signoff-eco
+THREADS=8 SIGNOFF_FLAGS=--record``, which deleted build/eco, made the
+patched copy, its synthesis, the derived points, the reference netlist, the
+ECO's layout and views again from the committed files on release 1.1's
+final database, proved the reference against the patched RTL (EQUIVALENT,
+6 minutes at 8 threads), then ran ``signoff run
+signoff/acm_backend_eco.toml --record`` (65 minutes) and the own checks, 85
+minutes in all. SIGNOFF PASS, 31 checks, goals 10 of 10. Of the 16
+recorded figures only synth_cells moved, from 70,810 (the fresh synthesis)
+to 69,961 (the spliced reference). The ECO's views equal views/1.2/, byte
+for byte (rebuilt 8 of 8)::
+
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    7 of 7 items passed, 150 s
+   PASS  equiv        6 of 6 items passed, 518 s
+           note: compared only with scan_en = 0, test_mode = 0
+   PASS  frozen       7 of 7 items passed, 860 s
+           note: placement: frozen.except allows 184 changes
+           note: clock_tree: frozen.except allows 2 changes
+   PASS  gatesim      22 of 22 items passed, 970 s
+   PASS  mutants      2 of 2 items passed, 1218 s
+   PASS  lvs          10 of 10 items passed, 2349 s
+   PASS  drc          3 of 3 items passed, 3547 s
+   PASS  rtl          7 of 7 items passed, 3864 s
+           note: not a full proof: 971 of 45522 compare points rest on 20000 random cycles
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS acm_backend_eco: 31 passed; not applicable: levels, faults, record
+
+   Verdict: EQUIVALENT (exit 0)                                (reference against the patched RTL, make eco-prove-reference)
+   SCAN SHIFT PASS: 16 chains, 14974 flops, 1177 cycles       (ECO's netlist)
+   Verdict: EQUIVALENT (exit 0)                                (ECO's netlist against the patched RTL, make eco-equiv-final)
+   Verdict: EQUIVALENT (exit 0)                                (ECO's netlist against the fresh synthesis, make eco-equiv-fresh)
+   XCHECK PASS: 13 control outputs known in 464 checked cycles  (reference netlist)
+   check_views: slow, typical and fast passed, largest difference 7 ps (tolerance 20 ps)
+
+Frozen figures: 956 cells added, 184 removed, 0 resized, 0 moved, 2,171 nets
+rerouted; setup +0.711 ns at ss, hold +0.146 ns at ff; power 147.932 mW at
+tt, 15.803 mW of it in the clock trees; mutants 27 of 30 and 19 of 20
+(survivors 10, 25, 31 and 98), all as in release 1.2.
+
 Release 1.2
 -----------
 
