@@ -434,8 +434,9 @@ a spliced netlist.
      - The record run of ``acm_backend_eco`` on ``efdc8f0``, which deleted
        build/eco and made it again: the reference built and proved ahead of
        the command, views/1.2/ rebuilt 8 of 8, and the ECO's frozen figures
-       equal to release 1.2's. The clean-checkout release run repeats it
-       (runs/, Release run).
+       equal to release 1.2's. The release run on a clean clone of
+       ``2959e2a`` repeated it: both SIGNOFF PASS, rebuilt 8 of 8, the same
+       frozen figures (runs/, Release run).
    * - F3
      - The pending row for ``acm_backend_eco:equiv:registers`` matches every
        failure of that item, so a broken splice would still print OPEN under

@@ -89,8 +89,15 @@ The record runs of release 1.2.1:
   patched RTL and the fresh synthesis, the four-state check on the
   reference netlist and the view check (largest difference 7 ps).
 
-runs/, Sign-off excerpts, holds the verdicts. The release run follows on a clean clone, and runs/, Release run, records
-it.
+runs/, Sign-off excerpts, holds the verdicts.
+
+The release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a
+clean clone of ``2959e2a``, rebuilt both levels from the committed files in
+164 minutes and exited with success: ``acm_backend`` SIGNOFF PASS (31
+checks) and ``acm_backend_eco`` SIGNOFF PASS (32 checks, equiv 6 of 6, goals
+10 of 10), both record checks 18 of 18 with every figure equal to the
+record runs but the RTL simulation time, both rebuilt checks 8 of 8, and
+the own checks passed on both (runs/, Release run).
 
 CI (make ci, 18 steps) passed on a clean clone of ``efdc8f0`` with an empty
 HOME in 14 minutes 57 seconds, beside the record run of ``acm_backend``. The

@@ -1,6 +1,58 @@
 Release run
 ===========
 
+Release 1.2.1
+-------------
+
+The release run of release 1.2.1 was ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean clone of commit ``2959e2a``, with an
+empty build folder, in 163 minutes 37 seconds, beside one CI run. It
+rebuilt release 1.1's routed database from the committed files and ran its
+sign-off and own checks (``signoff-base``), then made the patched copy, its
+synthesis, the derived changed points, the reference netlist, the ECO's
+layout and views, proved the reference against the patched RTL, and ran the
+ECO's sign-off and own checks (``signoff-eco``). make exited with success.
+
+* ``acm_backend`` ended SIGNOFF PASS at the release bars with 31 checks
+  passing and none failing; its record check passed 18 of 18, and of the 92
+  figures of its report only the RTL simulation time differs from the
+  record run of release 1.2.1 (9.3 s against 9.9 s). Rebuilt 8 of 8.
+* ``acm_backend_eco`` ended SIGNOFF PASS at the release bars with 32 checks
+  passing and none failing, equiv 6 of 6 against the spliced reference
+  netlist and the goals 10 of 10; its record check passed 18 of 18, and of
+  the 97 figures of its report only the RTL simulation time differs from
+  the record run on ``efdc8f0`` (9.2 s against 13.8 s). Rebuilt 8 of 8: the
+  views in views/1.2/ and SHA256SUMS equal the ones just built. The frozen
+  figures are release 1.2's: 956 cells added, 184 removed, 0 resized, 0
+  moved, 2,171 nets rerouted.
+* Ahead of the ECO's command, the derived points equalled the plan's 90
+  registers, the reference equalled the patched synthesis register by
+  register, and the reference was proved equal to the patched RTL
+  (EQUIVALENT).
+* The own checks passed on both: the scan shift (14,972 and 14,974 flops),
+  the equivalence of the final netlists with the RTL and of the ECO's
+  netlist with the fresh synthesis, the four-state checks (the release's
+  synthesized netlist and the ECO's reference netlist), the floorplan check
+  of release 1.1's placement and the view checks (largest difference 7 ps).
+
+ECO verdicts at the release bars (notes left out)::
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  equiv        6 of 6 items passed, 400 s
+   PASS  frozen       7 of 7 items passed, 693 s
+   PASS  gatesim      22 of 22 items passed, 804 s
+   PASS  mutants      2 of 2 items passed, 1055 s
+   PASS  lvs          10 of 10 items passed, 2014 s
+   PASS  drc          3 of 3 items passed, 3357 s
+   PASS  rtl          7 of 7 items passed, 3900 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS acm_backend_eco: 32 passed; not applicable: levels, faults
+
+CI (make ci, 18 steps) passed on a clean clone of ``2959e2a`` with an empty
+HOME in 15 minutes 25 seconds, beside this run.
+
 Release 1.2
 -----------
 
