@@ -70,7 +70,8 @@
       "+test=resets +axi_phase=1 +verilator+rand+reset+2 +verilator+seed+202 +verilator+error+limit+1000",
       "+test=aborts +verilator+error+limit+1000",
       "+test=gaps +verilator+error+limit+1000",
-      "+test=axi +axi_phase=1 +verilator+error+limit+1000"
+      "+test=axi +axi_phase=1 +verilator+error+limit+1000",
+      "+test=counters +axi_phase=0 +verilator+error+limit+1000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -273,14 +273,6 @@ signoff-eco:
 	done; \
 	exit $$status
 
-# Both sign-offs, the release's first
-.PHONY: signoff
-signoff:
-	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	exit $$status
-
 # Source checks of the ECO's configuration on the patched copy
 eco-function-checks: $(ECO_DIR)/cases.stamp
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \

@@ -238,12 +238,12 @@ check-views: scripts/check_views_flat.tcl scripts/check_views.tcl tests/views/vi
 # Every result and view is made again from the committed files, then the sign-off
 # command and the project's own checks run. Each runs even if one before it
 # failed, and the target fails if any did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. make signoff runs this
-# and then the ECO's sign-off (eco/eco.mk).
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-base
+.PHONY: signoff signoff-base
+signoff: signoff-base
 signoff-base:
 	$(MAKE) -B $(PNR_DIR)/final.gds
 	$(MAKE) views

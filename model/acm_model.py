@@ -27,6 +27,18 @@ CAPTURE_DELAY = 3
 LLR_LIMIT = 31
 DELTA_LIMIT = 1 << 17
 
+# Frame counters, in readback order
+COUNTER_NAMES = ("frames_demapped", "frames_aborted", "header_errors")
+DEMAPPED = 0
+ABORTED = 1
+ERRORS = 2
+COUNTER_MASK = 0xFFFF
+
+# Counter write, in clk edges after the axi_clk edge at which write_accept rises (e0)
+HANDSHAKE_DELAY = 2
+DEDUCTION_DELAY = 3
+RESPONSE_DELAY = 4
+
 
 def _round_half_away(value):
     if value < 0:
@@ -424,6 +436,72 @@ def frame_cycles(symbols):
     return [(1, k == 0, k == last, i, q) for k, (i, q) in enumerate(symbols)]
 
 
+# Frame counters
+def report_counter(report):
+    """Counter that a report at the status ports adds one to, or None."""
+    if report["kind"] == "abort":
+        return ABORTED
+    if report["kind"] == "frame":
+        return ERRORS if report["header_error"] else DEMAPPED
+    return None
+
+
+def count_edge(count, event, deduction):
+    """A counter after one clk edge: the edge's event is added and its deduction taken."""
+    return (count + event - deduction) & COUNTER_MASK
+
+
+def count_reports(counts, reports, deductions=(), last=None):
+    """Counters after the reports and deductions of the clk edges up to last (all when None).
+
+    deductions holds (edge, counter, value) with the counter's index."""
+    edges = {}
+
+    def step(edge):
+        return edges.setdefault(edge, [[0, None] for _ in COUNTER_NAMES])
+
+    for report in reports:
+        index = report_counter(report)
+        if index is not None and (last is None or report["cycle"] <= last):
+            step(report["cycle"])[index][0] += 1
+    for edge, index, value in deductions:
+        if last is None or edge <= last:
+            if step(edge)[index][1] is not None:
+                raise ValueError("two deductions from %s at edge %d" % (COUNTER_NAMES[index], edge))
+            step(edge)[index][1] = value & COUNTER_MASK
+
+    counts = list(counts)
+    for edge in sorted(edges):
+        for index, (event, value) in enumerate(edges[edge]):
+            if event > 1:
+                raise ValueError("two events for %s at edge %d" % (COUNTER_NAMES[index], edge))
+            counts[index] = count_edge(counts[index], event, value or 0)
+    return counts
+
+
+def counter_write(accept_edge, axi_reset=None, core_reset_edges=()):
+    """Deduction edge and response edge of a counter write, each None where it does not happen.
+
+    accept_edge is the axi_clk edge e0 at which write_accept rises. axi_reset is the
+    cycle in which axi_rst_n falls, after that cycle's clk edge. core_reset_edges holds
+    the clk edges at which the counters are held in core reset."""
+    handshake = accept_edge + HANDSHAKE_DELAY
+    if axi_reset is not None and axi_reset < handshake:
+        return None, None
+
+    # counter_taken resets high and must sample the request low at the handshake
+    # edge, so a counter still in core reset at that edge ignores the request.
+    deduction = accept_edge + DEDUCTION_DELAY
+    if handshake in core_reset_edges or deduction in core_reset_edges:
+        deduction = None
+
+    # bvalid rises on the next axi_clk edge, unless the AXI reset holds it low
+    response = accept_edge + RESPONSE_DELAY
+    if axi_reset is not None and axi_reset < response:
+        response = None
+    return deduction, response
+
+
 # Receiver
 class RunResult:
     def __init__(self):
@@ -461,12 +539,13 @@ class Receiver:
     def _entry(self, modcod):
         return self.table.get(modcod, (0, 0, [0, 0, 0, 0]))
 
-    def run(self, cycles, table_changes=None):
+    def run(self, cycles, table_changes=None, deductions=()):
         """Run input cycles (tvalid, tuser, tlast, i, q), cycle 0 first.
 
         table_changes is a dict {cycle: (modcod, entry)} (or a list of them per
         cycle) committed before the capture edge E of frames with E after that
-        cycle, or a callable f(E, modcod) returning the entry a frame sees."""
+        cycle, or a callable f(E, modcod) returning the entry a frame sees.
+        deductions holds the (edge, counter, value) of counter writes."""
         result = RunResult()
         changes = []
         if isinstance(table_changes, dict):
@@ -532,8 +611,11 @@ class Receiver:
         for _, modcod, entry in changes[pending:]:
             self.table[modcod] = entry
 
+        # Count the reports at the status ports, with the deductions
         result.reports = _merge_reports(frame_reports, aborts)
-        self.frames_aborted = (self.frames_aborted + len(aborts)) & 0xFFFF
+        counts = [getattr(self, name) for name in COUNTER_NAMES]
+        counts = count_reports(counts, result.reports, deductions)
+        self.frames_demapped, self.frames_aborted, self.header_errors = counts
         result.factors_after = list(self.tracker.factors)
         result.frames_demapped = self.frames_demapped
         result.frames_aborted = self.frames_aborted
@@ -556,9 +638,6 @@ class Receiver:
                 word["cycle"] = cycle + LLR_LATENCY + word.pop("index")
             result.llr_words.extend(words)
             self.tracker.update(code, radii, params.a_g, decisions, True)
-            self.frames_demapped = (self.frames_demapped + 1) & 0xFFFF
-        else:
-            self.header_errors = (self.header_errors + 1) & 0xFFFF
 
         # Report the frame
         report = {

@@ -62,6 +62,11 @@ module acm_backend (
   logic        axi_read_flop_n;
   logic        axi_read_reset_n;
 
+  // Counter write-back
+  logic        counter_request;
+  logic [1:0]  counter_select;
+  logic [15:0] counter_value;
+
   // Symbol input
   logic        sym_valid;
   logic [11:0] sym_i;
@@ -363,6 +368,7 @@ module acm_backend (
   axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
     .rst_n           (axi_reset_n),
+    .rst_read_n      (axi_read_reset_n),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
@@ -388,6 +394,9 @@ module acm_backend (
     .tr_take         (table_read_take),
     .tr_data         (table_read_data),
     .hdr_min         (hdr_min),
+    .counter_request (counter_request),
+    .counter_select  (counter_select),
+    .counter_value   (counter_value),
     .frames_demapped (frames_demapped),
     .frames_aborted  (frames_aborted),
     .header_errors   (header_errors),
@@ -399,6 +408,9 @@ module acm_backend (
     .clk                  (clk),
     .rst_n                (core_reset_n),
     .rst_read_n           (core_read_reset_n),
+    .counter_request      (counter_request),
+    .counter_select       (counter_select),
+    .counter_value        (counter_value),
     .res_valid            (res_valid),
     .res_kind             (res_kind),
     .res_data             (res_data),

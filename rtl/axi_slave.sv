@@ -3,6 +3,7 @@
 module axi_slave (
   input  logic        axi_clk,
   input  logic        rst_n,
+  input  logic        rst_read_n,
 
   // AXI4-Lite
   input  logic [11:0] s_axi_awaddr,
@@ -35,6 +36,11 @@ module axi_slave (
   // Control register
   output logic [15:0] hdr_min,
 
+  // Counter write-back
+  output logic        counter_request,
+  output logic [1:0]  counter_select,
+  output logic [15:0] counter_value,
+
   // Status readback
   input  logic [15:0] frames_demapped,
   input  logic [15:0] frames_aborted,
@@ -51,16 +57,18 @@ module axi_slave (
   logic [31:0] write_data;
   logic        table_address;
   logic        control_address;
+  logic        counter_address;
   logic [31:0] read_value;
 
   // Take one transaction at a time, writes first
-  assign idle = ~(write_accept | tw_valid | s_axi_bvalid | s_axi_arready | s_axi_rvalid);
+  assign idle = ~(write_accept | counter_request | tw_valid | s_axi_bvalid | s_axi_arready | s_axi_rvalid);
   assign start_write = idle & s_axi_awvalid & s_axi_wvalid;
   assign start_read = idle & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
 
   // Decode the word address
   assign table_address = (word_address[9:8] == 2'b00);
   assign control_address = (word_address == 10'h100);
+  assign counter_address = (word_address[9:2] == 8'h40) & (word_address[1:0] != 2'd0);
 
   // Handshakes
   always_ff @(posedge axi_clk or negedge rst_n) begin
@@ -73,7 +81,7 @@ module axi_slave (
     end else begin
       write_accept <= start_write;
       tw_valid <= (write_accept & table_address) | (tw_valid & ~tw_done);
-      s_axi_bvalid <= (write_accept & ~table_address) | (tw_valid & tw_done) | (s_axi_bvalid & ~s_axi_bready);
+      s_axi_bvalid <= (write_accept & ~table_address & ~counter_address) | counter_request | (tw_valid & tw_done) | (s_axi_bvalid & ~s_axi_bready);
       s_axi_arready <= start_read;
       s_axi_rvalid <= s_axi_arready | (s_axi_rvalid & ~s_axi_rready);
     end
@@ -107,6 +115,22 @@ module axi_slave (
       hdr_min <= write_data[15:0];
     end
   end
+
+  // Counter write request
+  // The request is set only once the write handshake is complete, and the
+  // response waits one cycle for it, so the clk domain deducts before
+  // s_axi_bvalid rises. It resets from the delayed AXI reset so that clk
+  // never sees it fall between two axi_clk edges.
+  always_ff @(posedge axi_clk or negedge rst_read_n) begin
+    if (!rst_read_n) begin
+      counter_request <= 1'b0;
+    end else begin
+      counter_request <= write_accept & counter_address;
+    end
+  end
+
+  assign counter_select = word_address[1:0];
+  assign counter_value = write_data[15:0];
 
   // Readback mux
   always_comb begin

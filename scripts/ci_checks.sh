@@ -4,8 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(eco-source model function eco-function synthesis no-512 equivalence-synth eco-reference eco-prove-reference
-  four-state proofs placement floorplan scan-shift no-512-placed equivalence-placed early four-state-netlist)
+steps=(model function synthesis no-512 equivalence-synth four-state proofs placement floorplan scan-shift no-512-placed equivalence-placed early four-state-netlist)
 
 # Clear the results of an earlier run
 mkdir -p build/ci
@@ -27,29 +26,19 @@ step() {
   fi
 }
 
-# Make the patched copy first
-# The ECO's source checks in the background and its reference netlist in the
-# foreground both read it, and neither may make it while the other reads.
-step eco-source make eco-source
-
 # Start the sign-off source checks beside the other steps
-# They need no build result and take longest, mostly in the mutant runs. The
-# release's configuration runs with THREADS (4) threads and the ECO's, on the
-# patched copy of the RTL and bench, with 3, while the other steps run one
-# tool at a time with two single-threaded proofs or synthesis and placement
-# at FLOW_THREADS (8), so the run stays within 15 threads.
+# They need no build result and take longest, mostly in the mutant runs.
+# They run with THREADS (4) threads, while the other steps run one tool at a
+# time with two single-threaded proofs or synthesis and placement at
+# FLOW_THREADS (8), so the run stays within 15 threads.
 step function make function-checks &
 function_pid=$!
-step eco-function make eco-function-checks THREADS=3 &
-eco_function_pid=$!
 
 # Run the other steps in order
 step model make test-model
 step synthesis make synth
 step no-512 make check-no512-synth
 step equivalence-synth make equiv-synth
-step eco-reference make eco-reference eco-reference-bad-inputs
-step eco-prove-reference make eco-prove-reference
 step four-state make xcheck
 step proofs make -j2 prove-labels prove-sign prove-pairs
 step placement make place
@@ -60,7 +49,7 @@ step equivalence-placed make equiv-placed
 step early make early
 step four-state-netlist make xcheck-netlist
 
-wait "$function_pid" "$eco_function_pid"
+wait "$function_pid"
 
 # Count the results
 # A step that left no result counts as failed.

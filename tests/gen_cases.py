@@ -27,6 +27,7 @@ CONTROL_RESET = 0x400
 CORE_REGISTERS = [FRAMES_DEMAPPED, FRAMES_ABORTED, HEADER_ERRORS, LAST_REPORT] + [
     FACTOR + 4 * i for i in range(model.FACTOR_COUNT)
 ]
+COUNTERS = {FRAMES_DEMAPPED: model.DEMAPPED, FRAMES_ABORTED: model.ABORTED, HEADER_ERRORS: model.ERRORS}
 
 # Bench command codes and flags
 OP_WRITE = 1
@@ -39,9 +40,23 @@ FIRST = 4
 CUT = 8
 READY_EARLY = 15
 
+# Outcome of a counter write that the AXI reset cuts
+OUTCOME_CHECKED = 1
+OUTCOME_HANDSHAKE = 2
+OUTCOME_RESPONSE = 4
+
+# A read that waits behind a counter write takes the count from this many cycles after its start
+WRITE_READ_SAMPLE = 8
+
 # Quiet time before a read of a core register, in clk cycles
 SETTLE_FRAME = 1250
 SETTLE_ABORT = 40
+
+# A command that starts on an axi_clk edge raises write_accept two clk edges later
+ACCEPT_DELAY = 2
+
+# The counters leave core reset this many clk edges after the first cycle with rst_n high
+COUNTER_RELEASE = 4
 
 # A CONTROL write inside a frame starts this many cycles after its tuser, well after the header decision
 LATE_CONTROL = 200
@@ -78,6 +93,13 @@ DATA_INDICES = list(range(64, 576)) + list(range(592, 1104))
 
 # Default Es/N0: drawn from the constellation's range
 DRAWN = "drawn"
+
+# A frame whose modcod has no table entry, reported like a header error
+UNLOADED = {"modcod": 0x11, "code": 1, "radii": RADII[1], "snr_db": 20.0}
+
+
+def read_target(command):
+    return command["read_address"] if command["op"] == OP_WRITE_READ else command["address"]
 
 
 def entry_words(code, radii):
@@ -191,6 +213,9 @@ class Case:
         self.sent = {}
         self.garbage = True
         self.groups = 0
+        self.axi_phase = None
+        self.counter_writes = []
+        self.intervals = []
 
     # Stimulus
     @property
@@ -283,7 +308,7 @@ class Case:
 
     # AXI commands
     def command(self, op, address, data=0, expect=0, alt=0, flags=0, aw_delay=0, w_delay=0, ready_delay=0,
-                read_address=0, at=None, capture=0, target=0, group=0, exact=False):
+                read_address=0, at=None, capture=0, target=0, group=0, exact=False, back=None):
         at = self.now if at is None else at
         start = max(at, self.axi_free)
         if exact and start != at:
@@ -299,7 +324,10 @@ class Case:
             "start": start, "end": start + duration, "op": op, "address": address, "read_address": read_address,
             "data": data & 0xFFFFFFFF, "expect": expect, "alt": alt, "flags": flags, "aw_delay": aw_delay,
             "w_delay": w_delay, "ready_delay": ready_delay, "capture": capture, "target": target, "group": group,
+            "handshake": 0, "outcome": 0, "back": back, "goal": None,
         })
+        if op in (OP_WRITE, OP_WRITE_READ) and address in COUNTERS:
+            self.counter_writes.append(self.commands[-1])
         return self.commands[-1]
 
     def apply_write(self, address, data, start, end, late=False):
@@ -347,6 +375,7 @@ class Case:
         command = self.command(OP_READ, address, flags=flags, **options)
         value = self.view(address)
         if value is None:
+            command["sample"] = command["start"]
             self.core_reads.append(command)
         else:
             command["expect"] = value
@@ -356,10 +385,31 @@ class Case:
         command = self.command(OP_WRITE_READ, address, data, read_address=read_address, flags=CHECK, **options)
         self.apply_write(address, data, command["start"], command["end"])
         value = self.view(read_address)
-        if value is None:
+        if value is not None:
+            command["expect"] = value
+        elif read_address in COUNTERS:
+            command["sample"] = command["start"] + WRITE_READ_SAMPLE
+            self.core_reads.append(command)
+        else:
             raise ValueError("write and read of a core register")
-        command["expect"] = value
         return command
+
+    def set_counter(self, address, goal, **options):
+        """Write a counter in quiet time so that it reads goal afterwards; bits 31:16 stay random."""
+        command = self.write(address, self.rng.getrandbits(16) << 16, **options)
+        command["goal"] = goal
+        return command
+
+    def write_back(self, read, deduction, **options):
+        """Write a counter's own read value back, timed to deduct at clk edge deduction."""
+        return self.counter_write(read["address"], 0, deduction, back=read, **options)
+
+    def counter_write(self, address, value, deduction, **options):
+        """Write a counter so that its deduction falls on clk edge deduction."""
+        at = deduction - model.DEDUCTION_DELAY - ACCEPT_DELAY
+        if self.axi_phase is None or (at - self.axi_phase) % 2:
+            raise ValueError("%s: no counter write deducts at edge %d" % (self.name, deduction))
+        return self.write(address, value, at=at, exact=True, **options)
 
     def set_entry(self, modcod, code, radii, **options):
         w0, w1 = entry_words(code, radii)
@@ -391,6 +441,10 @@ class Case:
         self.windows.append((capture + offset - 8, capture + offset + 8, "timed write", capture))
         self.read(ENTRY_W0 + 8 * modcod)
         self.read(ENTRY_W1 + 8 * modcod)
+
+    def interval(self, first, second):
+        """Check that second reads the events of its counter since first after a write-back."""
+        self.intervals.append((first, second))
 
     def read_core(self, addresses=None, at=None):
         for address in addresses or CORE_REGISTERS:
@@ -480,8 +534,10 @@ class Case:
                     if not late or start < f["tuser"] + LATE_CONTROL or cycle > f["last"] - 20:
                         raise ValueError("%s: CONTROL changes at %d inside a frame" % (self.name, cycle))
 
-        # Reads of core registers in quiet time
+        # Reads of core registers in quiet time; a counter read is checked against its own counter only
         for command in self.core_reads:
+            if command["address"] in COUNTERS or command["read_address"] in COUNTERS:
+                continue
             start, end = command["start"], command["end"]
             wiped = max([c for c in self.core_low if c <= start], default=-1)
             for f in frames:
@@ -543,13 +599,17 @@ class Case:
         uncertain_from = None
         receiver = model.Receiver(self.k)
 
-        # Reads in reset gaps see reset values
+        # Reads in reset gaps see reset values; counter reads are resolved from the reports
         pending_reads = []
+        counter_reads = []
         for command in self.core_reads:
-            if self.taking(command["start"]):
-                pending_reads.append(command)
+            address = read_target(command)
+            if not self.taking(command["start"]):
+                command["expect"] = reset_values[address]
+            elif address in COUNTERS:
+                counter_reads.append(command)
             else:
-                command["expect"] = reset_values[command["address"]]
+                pending_reads.append(command)
 
         for start, end in segments:
             receiver.reset()
@@ -595,6 +655,119 @@ class Case:
             if key in seen:
                 raise ValueError("%s: two reports in cycle %d" % (self.name, report["cycle"]))
             seen[key] = report
+        self.run_counters(counter_reads, reset_values)
+
+    # Frame counters
+    def accept_edges(self, command):
+        """The clk edges e0 at which write_accept can rise for a write command."""
+        starts = [command["start"], command["start"] + 1]
+        if self.axi_phase is not None:
+            starts = [command["start"] + (command["start"] - self.axi_phase) % 2]
+        delay = 2 * max(command["aw_delay"], command["w_delay"]) + 2
+        return [start + delay for start in starts]
+
+    def core_reset_edges(self):
+        """clk edges at which the counters are held in core reset."""
+        edges = set()
+        for cycle in self.core_low:
+            if cycle - 1 not in self.core_low:
+                release = cycle
+                while release in self.core_low:
+                    release += 1
+                edges.update(range(cycle + 2, release + 4))
+        return edges
+
+    def axi_reset_in(self, command):
+        """Cycle in which an AXI reset is asserted during a command, or None."""
+        asserted = [c for c in self.axi_low if c - 1 not in self.axi_low and command["start"] <= c <= command["end"]]
+        return min(asserted, default=None)
+
+    def segment_of(self, cycle):
+        for start, end in self.segments():
+            if start <= cycle < end:
+                return start, end
+        return None
+
+    def run_counters(self, reads, reset_values):
+        """Resolve counter writes and reads in time order from the reports and the deductions."""
+        reset_edges = self.core_reset_edges()
+        events = [r for r in self.expected_reports if r["variant"] == 0]
+        steps = [(c["start"], 0, c) for c in self.counter_writes] + [(c["sample"], 1, c) for c in reads]
+        deductions = []
+        for _, is_read, command in sorted(steps, key=lambda step: step[:2]):
+            if is_read:
+                self.resolve_counter_read(command, events, deductions, reset_values)
+                continue
+
+            # Take the outcome, which must not depend on the axi_clk phase
+            index = COUNTERS[command["address"]]
+            axi_reset = self.axi_reset_in(command)
+            outcomes = [model.counter_write(edge, axi_reset, reset_edges) for edge in self.accept_edges(command)]
+            if len({(d is None, r is None) for d, r in outcomes}) > 1:
+                raise ValueError("%s: counter write at %d depends on the axi_clk phase" % (self.name, command["start"]))
+            deduction, response = outcomes[0]
+
+            # Fill in the value that a write-back or a write to a goal needs
+            if command["back"] is not None:
+                command["data"] = command["back"]["expect"]
+                if not command["data"]:
+                    raise ValueError("%s: write-back of a zero count at %d" % (self.name, command["start"]))
+            if command["goal"] is not None:
+                if deduction is None:
+                    raise ValueError("%s: counter write to a goal at %d does not deduct" % (self.name, command["start"]))
+                count = self.count_at(index, deduction, events, deductions)
+                command["data"] |= (count - command["goal"]) & model.COUNTER_MASK
+            if deduction is not None:
+                deductions.append((deduction, COUNTERS[command["address"]], command["data"] & model.COUNTER_MASK))
+
+            # Give the bench the exact edges where the phase is known
+            if self.axi_phase is not None:
+                command["handshake"] = self.accept_edges(command)[0] + model.HANDSHAKE_DELAY
+                if command["flags"] & CUT:
+                    command["outcome"] = OUTCOME_CHECKED
+                    if axi_reset is None or axi_reset >= command["handshake"]:
+                        command["outcome"] |= OUTCOME_HANDSHAKE
+                    if response is not None:
+                        command["outcome"] |= OUTCOME_RESPONSE
+
+        # Each write-back leaves the events since its read
+        for first, second in self.intervals:
+            index = COUNTERS[read_target(first)]
+            since = [r for r in events
+                     if model.report_counter(r) == index and first["sample"] < r["cycle"] <= second["sample"]]
+            if second["expect"] != len(since):
+                raise ValueError("%s: read at %d gives %d, but %d events came since the read at %d" % (
+                    self.name, second["start"], second["expect"], len(since), first["start"]))
+
+    def count_at(self, index, edge, events, deductions):
+        """Count of a counter just before clk edge edge, which must see no event of it."""
+        if any(r["cycle"] in (edge, edge + 1) for r in events if model.report_counter(r) == index):
+            raise ValueError("%s: counter write to a goal at edge %d meets an event" % (self.name, edge))
+        start, end = self.segment_of(edge)
+        own = [r for r in events if start <= r["cycle"] < end]
+        taken = [d for d in deductions if start <= d[0] < end]
+        return model.count_reports([0] * len(model.COUNTER_NAMES), own, taken, edge - 1)[index]
+
+    def resolve_counter_read(self, command, events, deductions, reset_values):
+        address = read_target(command)
+        index = COUNTERS[address]
+        sample = command["sample"]
+        start, end = self.segment_of(command["start"])
+        if any(start <= t["capture"] < command["start"] for t in self.timed):
+            raise ValueError("%s: core read at %d after a table variant" % (self.name, command["start"]))
+
+        # Keep the count still while the read can take it
+        edges = [r["cycle"] for r in events if model.report_counter(r) == index]
+        edges += [edge + late for edge, counter, _ in deductions if counter == index for late in (0, 1)]
+        if any(sample <= edge <= command["end"] for edge in edges):
+            raise ValueError("%s: read of %03x at %d while its count changes" % (self.name, address, command["start"]))
+
+        own = [r for r in events if start <= r["cycle"] < end]
+        taken = [d for d in deductions if start <= d[0] < end]
+        command["expect"] = model.count_reports([0] * len(model.COUNTER_NAMES), own, taken, sample)[index]
+        if any(command["start"] <= c <= command["end"] for c in self.core_low):
+            command["flags"] |= ALT
+            command["alt"] = reset_values[address]
 
     def collect(self, result, offset, trim, frames, groups, variant):
         """Take the outputs of one model run, offset to run cycles and cut at trim."""
@@ -660,6 +833,7 @@ class Case:
             word |= (c["data"] << 52) | ((c["expect"] & 0xFFFFFFFF) << 84) | ((c["alt"] & 0xFFFFFFFF) << 116)
             word |= (c["aw_delay"] << 148) | (c["w_delay"] << 152) | (c["ready_delay"] << 156)
             word |= (c["capture"] << 160) | (c["target"] << 180) | (c["group"] << 200)
+            word |= (c["handshake"] << 208) | (c["outcome"] << 228)
             lines.append("%064x" % word)
         return lines
 
@@ -690,6 +864,8 @@ class Case:
                          + [r["cycle"] for r in self.expected_reports])
         info = [len(stim_lines), len(frame_lines), len(word_lines), len(report_lines), len(command_lines), self.k,
                 last_event + 100, PRELUDE + 3]
+        if self.axi_phase is not None:
+            info.append(self.axi_phase + 1)
 
         files = {
             "info.hex": ["%08x" % v for v in info],
@@ -1157,6 +1333,125 @@ def axi(k):
     return case
 
 
+def counters(k):
+    case = Case("counters", k, 20)
+    case.axi_phase = 0
+    start(case)
+    case.load_table()
+    case.pad_to(case.axi_free + 20)
+
+    # Values that set and clear every bit, with bits 31:16 that the counters ignore
+    values = [0xFFFF, 0x8000, 0x7FFF, 0x0003, 0xA5C3, 0x5A3C]
+    values += [case.rng.randrange(1, 0x10000) for _ in range(50)]
+    values = iter((case.rng.getrandbits(16) << 16) | value for value in values)
+
+    # Write-backs with a frame report in each cycle from e0 to e6
+    # The counts read back have long carry chains for the increment before
+    # the deduction, and long borrow chains for the decrement that an event
+    # on the deduction edge needs.
+    demapped_goals = [0xFFFF, 0x7FFF, 0x0FFF, 0x0001, 0x5555, 0xAAAA, 0x00FF]
+    errors_goals = [0x3FFF, 0x1FFF, 0x03FF, 0x0100, 0xAAAA, 0x5555, 0x8001]
+    modcods = [0x13, 0x26, 0x4B, 0x5A, 0x04, 0x7D, 0x13]
+    for offset, modcod, demapped, errors in zip(range(-3, 4), modcods, demapped_goals, errors_goals):
+        for address, drawing, goal in [(FRAMES_DEMAPPED, {"modcod": modcod}, demapped),
+                                       (HEADER_ERRORS, UNLOADED, errors)]:
+            case.pad_to(case.now + (case.now - offset) % 2)
+            tuser = case.now
+            report = tuser + model.FRAME_LENGTH - 1 + model.REPORT_LATENCY
+            case.frame(**drawing)
+            case.set_counter(address, goal, at=tuser + 100)
+            first = case.read(address, at=tuser + 200)
+            case.write_back(first, report - offset)
+            case.interval(first, case.read(address, at=report + 20))
+
+    # Two reports between a read and its write-back
+    for address, drawing in [(FRAMES_DEMAPPED, {"modcod": 0x26}), (HEADER_ERRORS, UNLOADED)]:
+        first = case.read(address, at=case.now + 100)
+        case.frame(**drawing)
+        case.pad_to(case.now + case.now % 2)
+        tuser = case.now
+        case.frame(**drawing)
+        report = tuser + model.FRAME_LENGTH - 1 + model.REPORT_LATENCY
+        case.write_back(first, report)
+        case.interval(first, case.read(address, at=report + 20))
+    case.pad_to(case.axi_free + 10)
+
+    # Write-backs with an abort report in each cycle from e0 to e6
+    for offset, goal in zip(range(-3, 4), [0x7FFF, 0xFFFF, 0x001F, 0x8000, 0x3333, 0xCCCC, 0x0F0F]):
+        case.set_counter(FRAMES_ABORTED, goal)
+        first = case.read(FRAMES_ABORTED)
+        case.pad_to(case.axi_free + 10)
+        case.pad_to(case.now + (case.now - offset + 1) % 2)
+        tuser = case.now
+        case.frame(0x04, length=2, tlast_at=1)
+        case.write_back(first, tuser + 1 + model.ABORT_LATENCY - offset)
+        case.idle(20)
+        case.interval(first, case.read(FRAMES_ABORTED))
+
+    # A write-back inside a run of aborts, one in every cycle
+    case.set_counter(FRAMES_ABORTED, 0x0010)
+    first = case.read(FRAMES_ABORTED)
+    case.pad_to(case.axi_free + 10)
+    case.pad_to(case.now + case.now % 2)
+    tuser = case.now
+    for _ in range(12):
+        case.frame(0x04, length=1)
+    case.frame(0x04, length=2, tlast_at=1)
+    case.write_back(first, tuser + 11)
+    case.idle(20)
+    case.interval(first, case.read(FRAMES_ABORTED))
+
+    # A read that waits behind a counter write returns the new count
+    for address, ready_delay in [(FRAMES_DEMAPPED, 0), (FRAMES_ABORTED, 3), (HEADER_ERRORS, READY_EARLY)]:
+        case.write_read(address, next(values), address, ready_delay=ready_delay)
+    for aw_delay, w_delay in [(0, 3), (2, 0)]:
+        case.write(FRAMES_ABORTED, next(values), aw_delay=aw_delay, w_delay=w_delay)
+        case.read(FRAMES_ABORTED)
+
+    # Writes next to the counters change no count
+    for address in [LAST_REPORT, 0x414, 0x418, 0x41C, 0x424, 0x444, 0x484, 0x504, 0x604, 0xC04]:
+        case.write(address, next(values))
+    for address in COUNTERS:
+        case.read(address)
+
+    # AXI reset in each cycle of a counter write, from before e0 to after e4
+    for number, offset in enumerate(range(-2, 7)):
+        address = list(COUNTERS)[number % 3]
+        case.pad_to(case.axi_free + 10)
+        case.read(address)
+        at = case.axi_free + 10
+        at += (at - case.axi_phase) % 2
+        case.write(address, next(values), at=at, exact=True, flags=CUT)
+        release = case.axi_reset(at + ACCEPT_DELAY + offset, 8)
+        case.read(address, at=release + 1, exact=True, flags=CHECK | FIRST)
+
+    # A counter write in core reset is answered and changes nothing
+    at = case.axi_free + 10
+    release = case.core_reset(at, 60)
+    case.write(HEADER_ERRORS, next(values), at=at + 10)
+    case.read(HEADER_ERRORS)
+    case.read(HEADER_ERRORS, at=release + 10)
+
+    # Counters that leave core reset from e1 to e5 take the request only up to e2
+    for number, free in enumerate(range(1, 6)):
+        address = list(COUNTERS)[number % 3]
+        at = case.axi_free + 40
+        at += (at - case.axi_phase) % 2
+        release = at + ACCEPT_DELAY + free - COUNTER_RELEASE
+        case.core_reset(release - 30, 30)
+        case.write(address, next(values), at=at, exact=True)
+        case.read(address, at=release + 20)
+
+    # Frames after the resets
+    case.load_table()
+    case.pad_to(case.axi_free + 20)
+    case.frame(0x26, snr_db=24.0)
+    case.frame(**UNLOADED)
+    case.idle(SETTLE_FRAME + 10)
+    case.read_core(at=case.now - 5)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "tracker": tracker,
@@ -1166,6 +1461,7 @@ BUILDERS = {
     "aborts": aborts,
     "gaps": gaps,
     "axi": axi,
+    "counters": counters,
 }
 
 

@@ -448,3 +448,87 @@ def test_value_one_of_bit1_found_without_pair_3(bit):
             for phi in range(4096):
                 found = pairs_found(code, phi, k, bit)
                 assert found[2] or found[1] == found[3], (model.NAMES[code], k, phi)
+
+
+# Frame counters
+def reports_at(edges, kind="frame", header_error=0):
+    return [{"cycle": edge, "kind": kind, "header_error": header_error} for edge in edges]
+
+
+@pytest.mark.parametrize("offset", [-3, -2, -1, 0, 1, 2, 3])
+def test_report_around_deduction_is_counted_once(offset):
+    reports = reports_at([100 + offset])
+    deductions = [(100, model.DEMAPPED, 0x1234)]
+    counts = model.count_reports([0x1234, 0, 0], reports, deductions)
+    assert counts == [1, 0, 0]
+    after = model.count_reports([0x1234, 0, 0], reports, deductions, last=100)
+    assert after[model.DEMAPPED] == (1 if offset <= 0 else 0)
+
+
+@pytest.mark.parametrize("kind, header_error, index", [
+    ("frame", 0, model.DEMAPPED),
+    ("frame", 1, model.ERRORS),
+    ("abort", 0, model.ABORTED),
+    pytest.param("abort", 0, model.DEMAPPED, marks=wrong("an abort counts in FRAMES_ABORTED")),
+])
+def test_each_report_counts_in_its_own_counter(kind, header_error, index):
+    counts = model.count_reports([7, 7, 7], reports_at([5, 6], kind, header_error), [(5, index, 3)])
+    assert counts[index] == 6
+    assert [value for other, value in enumerate(counts) if other != index] == [7, 7]
+
+
+@pytest.mark.parametrize("count, event, value, expected", [
+    (0xFFFF, 1, 0, 0x0000),
+    (0x0000, 0, 1, 0xFFFF),
+    (0x0005, 1, 0xFFFF, 0x0007),
+    (0x8000, 1, 0x8000, 0x0001),
+    pytest.param(0x8000, 1, 0x8000, 0x0000, marks=wrong("the event of the deduction edge is kept")),
+])
+def test_count_edge_wraps(count, event, value, expected):
+    assert model.count_edge(count, event, value) == expected
+
+
+def test_two_deductions_on_one_edge_are_refused():
+    with pytest.raises(ValueError):
+        model.count_reports([0, 0, 0], [], [(9, model.ABORTED, 1), (9, model.ABORTED, 2)])
+
+
+def test_write_back_leaves_the_aborts_since_the_read():
+    # Twelve one-symbol frames in a row: each tuser aborts the frame before it
+    receiver = model.Receiver(4)
+    receiver.frames_aborted = 0x4321
+    cycles = [(0, 0, 0, 0, 0)] * 4 + [(1, 1, 0, 0, 0)] * 12 + [(1, 0, 1, 0, 0)]
+    result = receiver.run(cycles, deductions=[(12, model.ABORTED, 0x4321)])
+    edges = [r["cycle"] for r in result.reports]
+    assert edges == list(range(8, 20))
+    assert result.frames_aborted == len(edges)
+
+
+@pytest.mark.parametrize("reset, expected", [
+    (None, (103, 104)),
+    (98, (None, None)),
+    (100, (None, None)),
+    (101, (None, None)),
+    (102, (103, None)),
+    (103, (103, None)),
+    (104, (103, 104)),
+    (105, (103, 104)),
+    pytest.param(101, (103, None), marks=wrong("an AXI reset before the handshake leaves no request")),
+])
+def test_counter_write_cut_by_axi_reset(reset, expected):
+    assert model.counter_write(100, axi_reset=reset) == expected
+
+
+@pytest.mark.parametrize("free, deducts", [
+    (1, True),
+    (2, True),
+    (3, False),
+    (4, False),
+    (5, False),
+    pytest.param(3, True, marks=wrong("counter_taken resets high, so a request on the release edge is ignored")),
+])
+def test_counter_write_at_core_release(free, deducts):
+    held = set(range(60, 100 + free))
+    deduction, response = model.counter_write(100, core_reset_edges=held)
+    assert (deduction == 100 + model.DEDUCTION_DELAY) is deducts
+    assert response == 100 + model.RESPONSE_DELAY
