@@ -47,7 +47,7 @@ $(SYNTH_EXE) tools/synth.tcl \
   cell_lef $(CELL_LEF) \
   macro_lefs "$(MACRO_LEFS)" \
   dont_use "$(DONT_USE_CELLS)" \
-  sdc $(FUNC_SDC) \
+  sdc $(SYNTH_SDC) \
   sdc_dir /opt/signoff \
   config $(SYNTH_CONFIG_NAME) \
   sources "$(RTL_FILES) $(SYNTH_CONFIG)" \
