@@ -15,6 +15,7 @@ FLOW_THREADS := 8
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/acm_backend_func.sdc
+SYNTH_SDC := constraints/acm_backend_synthesis.sdc
 SHIFT_SDC := constraints/acm_backend_shift.sdc
 COMMON_SDC := constraints/acm_backend_common.sdc
 SYNTH_DIR := build/synth
@@ -32,7 +33,7 @@ include eco/eco.mk
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_CONFIG) $(FUNC_SDC) $(COMMON_SDC) $(MACRO_LIBS) $(BANK_LEF) tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_CONFIG) $(SYNTH_SDC) $(FUNC_SDC) $(COMMON_SDC) $(MACRO_LIBS) $(BANK_LEF) tools/synth.tcl
 	$(run-synthesis)
 
 # Equivalence of the synthesized and placed netlists with the RTL
