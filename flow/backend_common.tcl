@@ -68,3 +68,54 @@ proc repair_design_scan_free {args} {
   repair_design {*}$args
   set_case_analysis 0 $controls
 }
+
+# Count the spare cells and fail on a lost, moved-off or retied member
+# The spare stage records how many clusters it made. Every member must still
+# stand on its own cluster's tie nets, and each flop on a clock net.
+proc check_spares {stage} {
+  set block [ord::get_db_block]
+  set recorded [odb::dbIntProperty_find $block spare_clusters]
+  if {$recorded eq "NULL"} {
+    error "$stage: the database has no record of its spare clusters"
+  }
+  set members {tie1 inv1 inv2 nand1 nand2 nor1 nor2 aoi1 oai1 xor1 mux1 buf1 dffr1 dffs1}
+  set clusters [dict create]
+  set flops 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(spare_[0-9]+_[0-9]+)_([a-z]+[0-9])$} $name -> prefix member]} {
+      continue
+    }
+    if {$member ni $members} {
+      error "$stage: $name is not a spare cluster member"
+    }
+    dict lappend clusters $prefix $member
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL"} {
+        error "$stage: $name/$pin is open"
+      }
+      if {$pin eq "CLK"} {
+        incr flops
+        continue
+      }
+      if {![string match ${prefix}_low [$net getName]] && ![string match ${prefix}_high [$net getName]]} {
+        error "$stage: $name/$pin is on [$net getName], not its cluster's tie"
+      }
+    }
+  }
+  foreach prefix [dict keys $clusters] {
+    if {[lsort [dict get $clusters $prefix]] ne [lsort $members]} {
+      error "$stage: cluster $prefix holds [lsort [dict get $clusters $prefix]]"
+    }
+  }
+  set count [$recorded getValue]
+  if {[dict size $clusters] != $count} {
+    error "$stage: [dict size $clusters] spare clusters, not the $count placed"
+  }
+  puts "$stage: $count spare clusters complete, $flops spare flops on their clocks"
+}

@@ -276,5 +276,6 @@ foreach corner {slow fast} {
 }
 close $report
 
+check_spares cts
 write_db $::env(RESULTS_DIR)/6_cts.odb
 write_def $::env(RESULTS_DIR)/6_cts.def

@@ -255,6 +255,7 @@ if {[llength $pins] > 0} {
     -droute_time_limit $::env(DETAILED_ROUTE_TIME_LIMIT) -verbose 1
   set route_time [expr {[clock seconds] - $start}]
 }
+check_spares eco
 write_db $::env(RESULTS_DIR)/$output.odb
 write_def $::env(RESULTS_DIR)/$output.def
 extract_and_time "eco $pass: extracted"

@@ -58,6 +58,7 @@ report_design_area
 # Write the database, the DEF and the netlists
 # The plain netlist leaves out the cells that have no logic, and the one
 # with supply pins keeps every cell for comparison with the layout.
+check_spares finish
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
 set physical_cells {}

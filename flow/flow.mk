@@ -72,6 +72,15 @@ export STRIP_CLK_ROWS ?= bottom
 # Sites of padding on each side, by demapper stage
 export DEMAPPER_PADDING = llrs 2 distances 2
 
+# Spare cells
+# Clusters stand at most SPARE_PITCH apart, and at most SPARE_MARGIN from the
+# ends of each span of rows. In this floorplan the channel's corners then lie
+# 73 um across and 79 um along from their nearest cluster, and a member
+# stands within 15 um of its cluster's centre, so every cell is within about
+# 167 um of a spare of each type, against 175 um allowed.
+export SPARE_PITCH = 150
+export SPARE_MARGIN = 90
+
 # Global route
 export ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 
@@ -105,8 +114,15 @@ $(PNR_DIR)/2_scan.odb: flow/scan_replace.tcl $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_pdn.odb: flow/pdn.tcl $(PNR_DIR)/2_scan.odb
 	$(call pnr_stage,3_pdn,pdn)
 
-$(PNR_DIR)/4_place.odb: flow/place.tcl flow/read_registers.tcl flow/table_entries.tcl flow/strip_clk_registers.tcl flow/demapper_stages.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_pdn.odb
-	$(call pnr_stage,4_place,place)
+$(PNR_DIR)/4_1_global.odb: flow/place.tcl flow/read_registers.tcl flow/table_entries.tcl flow/strip_clk_registers.tcl \
+  flow/demapper_stages.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_pdn.odb
+	$(call pnr_stage,4_1_global,place)
+
+$(PNR_DIR)/4_2_spares.odb: flow/spares.tcl flow/backend_common.tcl $(PNR_DIR)/4_1_global.odb
+	$(call pnr_stage,4_2_spares,spares)
+
+$(PNR_DIR)/4_place.odb: flow/legalize.tcl flow/demapper_stages.tcl flow/backend_common.tcl $(PNR_DIR)/4_2_spares.odb
+	$(call pnr_stage,4_3_legalize,legalize)
 
 $(PNR_DIR)/5_grt.odb: flow/grt.tcl $(PNR_DIR)/4_place.odb
 	$(call pnr_stage,5_grt,grt)

@@ -134,45 +134,8 @@ foreach inst [$block getInsts] {
 }
 puts "place: $adopted new cells join the AXI strip fence"
 
-# Legalize
-# conb_1 next to some cells breaks a poly spacing rule (npc.2).
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-check_placement -verbose
+# Report timing before the spare field
+write_timing $reports/4_1_global.rpt
+puts "place: after repair, worst slack [format %.3f [worst_slack -max]] ns"
 
-# Report the AXI strip
-set strip_area 0.0
-foreach inst [$strip_group getInsts] {
-  set master [$inst getMaster]
-  set strip_area [expr {$strip_area + [$master getWidth] * double([$master getHeight])}]
-}
-set strip_base [expr {[$strip_box dx] * double([$strip_box dy])}]
-puts [format "place: AXI strip holds %d cells at %.1f%% utilization" \
-  [llength [$strip_group getInsts]] [expr {100.0 * $strip_area / $strip_base}]]
-
-# Connect the new cells to the supplies
-global_connect
-set open 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
-      incr open
-    }
-  }
-}
-if {$open > 0} {
-  error "$open supply pins are not connected"
-}
-check_power_grid -net VPWR
-check_power_grid -net VGND
-
-# Report timing at the slow corner
-write_timing $reports/4_place.rpt
-puts "place: worst slack [format %.3f [worst_slack -max]] ns,\
-  total negative slack [format %.3f [total_negative_slack -max]] ns"
-report_design_area
-
-write_db $::env(RESULTS_DIR)/4_place.odb
-write_def $::env(RESULTS_DIR)/4_place.def
-write_verilog $::env(RESULTS_DIR)/4_place.v
+write_db $::env(RESULTS_DIR)/4_1_global.odb

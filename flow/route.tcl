@@ -68,6 +68,7 @@ detailed_route -output_drc $reports/7_route_drc.rpt \
   -droute_time_limit $::env(DETAILED_ROUTE_TIME_LIMIT) -verbose 1
 set route_time [expr {[clock seconds] - $start}]
 
+check_spares route
 write_db $::env(RESULTS_DIR)/7_route.odb
 write_def $::env(RESULTS_DIR)/7_route.def
 

@@ -23,6 +23,7 @@ UNIT_COLOURS = {
 STRIP_GATES = (170, 120, 70)
 CHANNEL_GATES = (105, 105, 105)
 BANK = (45, 45, 70)
+SPARE = (255, 20, 20)
 EDGE = (200, 200, 200)
 
 
@@ -126,6 +127,7 @@ def draw_cells(def_path, lef_files, image):
     die, cells, groups = read_def(def_path)
     canvas = Canvas(die)
     banks = []
+    spares = []
     for name, master, x, y, orient in cells:
         width, height = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
@@ -135,6 +137,9 @@ def draw_cells(def_path, lef_files, image):
             continue
         if "tapvpwrvgnd" in master or "fill" in master or "decap" in master:
             continue
+        if name.startswith("spare_"):
+            spares.append((x, y, x + width, y + height))
+            continue
         unit = name.lstrip("\\").split(".")[0]
         colour = UNIT_COLOURS.get(unit)
         if colour is None:
@@ -143,6 +148,12 @@ def draw_cells(def_path, lef_files, image):
     for box in banks:
         canvas.box(*box, BANK)
         canvas.box(*box, EDGE, outline=True)
+
+    # Draw the spares on top, grown by 2 um so that each stays visible
+    for x1, y1, x2, y2 in spares:
+        canvas.box(x1 - 2, y1 - 2, x2 + 2, y2 + 2, SPARE)
+    if spares:
+        print(f"layout_maps: {len(spares)} spare cells drawn in red")
     canvas.box(*die, EDGE, outline=True)
     canvas.save(image)
 
