@@ -37,6 +37,9 @@ export CTS_MAX_SKEW ?= 0.15
 export CTS_NDR ?= root_only
 # Move each root buffer to its clock pin (cts.tcl)
 export CTS_ROOT_AT_PIN ?= 1
+# Drive clk's registers in the strip from a buffer of their own beside the
+# pin (cts.tcl)
+export STRIP_CLK_BRANCH ?= 1
 # Size each leaf buffer down to its load, then even the trees out (cts.tcl)
 export CTS_DOWNSIZE ?= 1
 # CLOCK_TRUNK=1 builds clk's trunk down the middle gap and along the channel
@@ -195,15 +198,17 @@ $(VIEW_DIR)/SHA256SUMS: $(addprefix $(VIEW_DIR)/,$(SUMMED_VIEWS))
 
 # Committed copies of the text views and the checksums
 # The sign-off command compares each copy with the built view, so run this after every change
-# to the layout and commit views/ with it.
+# to the layout and commit the release's folder with it.
 COMMITTED_VIEWS := acm_backend.lef $(foreach corner,slow typical fast,acm_backend_$(corner).lib) \
   acm_backend_func.sdc acm_backend_shift.sdc acm_backend_pins.csv SHA256SUMS
 
+COMMIT_DIR := views/1.3
+
 .PHONY: views-commit
 views-commit: views
-	@mkdir -p views
-	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/
-	@echo "views: copied $(words $(COMMITTED_VIEWS)) files to views/"
+	@mkdir -p $(COMMIT_DIR)
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) $(COMMIT_DIR)/
+	@echo "views: copied $(words $(COMMITTED_VIEWS)) files to $(COMMIT_DIR)/"
 
 # View check
 # Each corner's flat run and chip-level run have a session of their own. BAD=1 checks a copy of

@@ -54,6 +54,35 @@ foreach {variable option} {CTS_CLUSTER_SIZE -sink_clustering_size CTS_CLUSTER_DI
     lappend tree_options $option $::env($variable)
   }
 }
+# Give clk's strip registers a branch of their own
+# About 250 of clk's registers stand in the strip, spread along its width by
+# the status registers' read and write-back paths. Left on the port net, the
+# builder fed them from the channel back up through the gaps, and clk came
+# 4.1 to 4.5 ns after its pin. A buffer beside the pin that drives them alone
+# makes the builder build them a branch of their own and balance it with the
+# channel's tree.
+if {$::env(STRIP_CLK_BRANCH)} {
+  set clk_net [[$block findBTerm clk] getNet]
+  set branch_net [odb::dbNet_create $block clk_strip_branch]
+  $branch_net setSigType CLOCK
+  set moved 0
+  foreach iterm [$clk_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getBBox] yMin] >= $north_top} {
+      $iterm disconnect
+      $iterm connect $branch_net
+      incr moved
+    }
+  }
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] clk_strip_branch_root]
+  [$branch findITerm A] connect $clk_net
+  [$branch findITerm X] connect $branch_net
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  $branch setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - 4 * $row_height}]
+  $branch setPlacementStatus PLACED
+  puts "cts: $moved of clk's strip registers moved to a branch of their own"
+}
+
 puts "cts: clock_tree_synthesis $tree_options"
 if {$::env(CLOCK_TRUNK)} {
   source [file join [file dirname [info script]] clock_trunk.tcl]
