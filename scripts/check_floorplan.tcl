@@ -366,15 +366,50 @@ proc clock_root {iterm} {
 }
 
 # Count the scan flops and scan enables
+# Spare flops (spare_<column>_<row>_dffr1 and _dffs1) are counted apart,
+# since they belong on no chain and scan_en must not reach them.
 set scan_flops [dict create]
+set spare_flops [dict create]
 set scan_enables 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    if {[$master findMTerm SCD] ne "NULL"} {
+      dict set spare_flops $name 0
+    }
+    continue
+  }
   if {[$master findMTerm SCD] ne "NULL"} {
-    dict set scan_flops [$inst getName] 0
+    dict set scan_flops $name 0
   }
   if {[$master findMTerm SCE] ne "NULL"} {
     incr scan_enables
+  }
+}
+
+# Check that each spare flop's SCE and SCD are on its own cluster's tie
+# The low net must be driven by the LO pin of spare_<column>_<row>_tie1.
+set spare_untied 0
+dict for {name visits} $spare_flops {
+  set inst [$block findInst $name]
+  if {![regexp {^(spare_[0-9]+_[0-9]+)_dff[rs][0-9]+$} $name -> cluster]} {
+    fail "spare flop $name does not follow the cluster naming"
+    incr spare_untied
+    continue
+  }
+  set tie [$block findInst ${cluster}_tie1]
+  set low "NULL"
+  if {$tie ne "NULL" && [$tie findITerm LO] ne "NULL"} {
+    set low [[$tie findITerm LO] getNet]
+  }
+  foreach pin {SCE SCD} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$low eq "NULL" || $net ne $low} {
+      incr spare_untied
+      set net_name [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+      fail "spare flop $name has $pin on $net_name, not on the LO of ${cluster}_tie1"
+    }
   }
 }
 
@@ -412,11 +447,18 @@ for {set index 0} {$index < $chain_count} {incr index} {
       break
     }
     set name [$load getName]
-    if {[dict get $scan_flops $name] > 0} {
+    if {[dict exists $spare_flops $name]} {
+      fail "chain $index runs through spare flop $name"
+      if {[dict get $spare_flops $name] > 0} {
+        break
+      }
+      dict incr spare_flops $name
+    } elseif {[dict get $scan_flops $name] > 0} {
       fail "chain $index reaches $name, which is already on a chain"
       break
+    } else {
+      dict incr scan_flops $name
     }
-    dict incr scan_flops $name
     incr length
     dict set clocks [clock_root [$load findITerm CLK]] 1
     set box [$load getBBox]
@@ -481,6 +523,9 @@ if {$off_chains > 5} {
   fail "$off_chains scan flops are on no chain"
 }
 puts "check_floorplan: [expr {[dict size $scan_flops] - $off_chains}] of [dict size $scan_flops] scan flops on chains"
+set spares_chained [llength [lsearch -all -not -exact [dict values $spare_flops] 0]]
+puts "check_floorplan: [dict size $spare_flops] spare flops kept apart, $spares_chained of them on chains,\
+  $spare_untied SCE or SCD pins off their tie"
 
 # Check that scan_en reaches every scan enable through buffers
 # An unbuffered scan_en would drive thousands of pins from one net.
@@ -489,6 +534,7 @@ set nets [list [[$block findBTerm scan_en] getNet]]
 set depth 0
 set widest 0
 set enables 0
+set spare_enables 0
 while {[llength $nets] > 0} {
   set next {}
   foreach net $nets {
@@ -505,6 +551,11 @@ while {[llength $nets] > 0} {
             lappend next [$output getNet]
           }
         }
+      } elseif {[[$iterm getMTerm] getName] eq "SCE" && [string match spare_* [$inst getName]]} {
+        incr spare_enables
+        if {$spare_enables <= 5} {
+          fail "scan_en reaches spare flop [$inst getName]"
+        }
       } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
         incr enables
       }
@@ -514,9 +565,13 @@ while {[llength $nets] > 0} {
   set nets $next
   incr depth
 }
-puts "check_floorplan: scan_en reaches $enables of $scan_enables scan enables, $depth levels, at most $widest loads a net"
+puts "check_floorplan: scan_en reaches $enables of $scan_enables scan enables and $spare_enables spare flops,\
+  $depth levels, at most $widest loads a net"
 if {$enables != $scan_enables} {
   fail "scan_en reaches $enables of $scan_enables scan enables"
+}
+if {$spare_enables > 5} {
+  fail "scan_en reaches $spare_enables spare flops"
 }
 if {$widest > $enable_fanout_limit} {
   fail "a scan_en net drives $widest loads, more than $enable_fanout_limit"
