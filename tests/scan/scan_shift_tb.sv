@@ -108,11 +108,15 @@ module scan_shift_tb;
     axi_clk = ~axi_clk;
   end
 
-  // Chain lengths from the netlist, then its scan flop count
+  // Chain lengths from the netlist, then its scan flop, spare flop and spare fault counts
   // A length of 0 marks a chain that the netlist does not link from scan_in to scan_out.
-  logic [31:0] table_entry [CHAINS + 1];
+  // Spare flops are counted apart from the scan flops and belong on no chain.
+  localparam int TABLE_ENTRIES = CHAINS + 3;
+  logic [31:0] table_entry [TABLE_ENTRIES];
   int          length [CHAINS];
   int          scan_flops;
+  int          spare_flops;
+  int          spare_faults;
 
   // Bits driven and seen, by chain and cycle
   logic        sent [CHAINS][MAX_CYCLES];
@@ -166,12 +170,19 @@ module scan_shift_tb;
       $fatal(1, "scan_shift: give the chain table as +chains=FILE");
     end
     $readmemh(table_file, table_entry);
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      if ($isunknown(table_entry[entry])) begin
+        $fatal(1, "SCAN SHIFT FAIL: the chain table %s holds %0d of its %0d entries", table_file, entry, TABLE_ENTRIES);
+      end
+    end
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       length[chain] = int'(table_entry[chain]);
       longest = (length[chain] > longest) ? length[chain] : longest;
     end
     scan_flops = int'(table_entry[CHAINS]);
+    spare_flops = int'(table_entry[CHAINS + 1]);
+    spare_faults = int'(table_entry[CHAINS + 2]);
     if (longest == 0) begin
       longest = scan_flops;
     end
@@ -179,8 +190,8 @@ module scan_shift_tb;
     if (cycles > MAX_CYCLES) begin
       $fatal(1, "scan_shift: %0d shift cycles exceed the bench's %0d", cycles, MAX_CYCLES);
     end
-    $display("scan_shift: %0d scan flops, longest chain %0d, shifting %0d cycles of 50 ns",
-             scan_flops, longest, cycles);
+    $display("scan_shift: %0d scan flops and %0d spare flops, longest chain %0d, shifting %0d cycles of 50 ns",
+             scan_flops, spare_flops, longest, cycles);
 
     // Shift the sequences in and record the outputs
     // Inputs change and outputs are sampled at the falling edge, half a
@@ -232,14 +243,26 @@ module scan_shift_tb;
       end
     end
 
-    // Check that the chains hold every scan flop
+    // Check that the chains hold every scan flop and no spare flop
+    // A spare flop stitched into a chain shifts with it, so the count shows it.
+    $display("scan_shift: %0d scan flops + %0d spare flops = %0d flops with a scan input, %0d of them shifted on the chains",
+             scan_flops, spare_flops, scan_flops + spare_flops, on_chains);
+    if (spare_faults > 0) begin
+      $display("scan_shift: FAIL %0d spare flops on a chain or with SCE or SCD off their tie, named by the chain tracer",
+               spare_faults);
+    end
     if (failures == 0 && on_chains != scan_flops) begin
-      $fatal(1, "SCAN SHIFT FAIL: the chains hold %0d of the netlist's %0d scan flops", on_chains, scan_flops);
+      $fatal(1, "SCAN SHIFT FAIL: the chains hold %0d flops, the netlist has %0d scan flops besides its %0d spare flops",
+             on_chains, scan_flops, spare_flops);
     end
     if (failures > 0) begin
       $fatal(1, "SCAN SHIFT FAIL: chains%s", failed);
     end
-    $display("SCAN SHIFT PASS: 16 chains, %0d flops, %0d cycles", on_chains, cycles);
+    if (spare_faults > 0) begin
+      $fatal(1, "SCAN SHIFT FAIL: %0d spare flops on a chain or with SCE or SCD off their tie", spare_faults);
+    end
+    $display("SCAN SHIFT PASS: 16 chains, %0d flops, %0d cycles, %0d spare flops off the chains",
+             on_chains, cycles, spare_flops);
     $finish;
   end
 
