@@ -56,6 +56,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export ROUTE_SETUP_MARGIN = 0.15
 # Slew and capacitance margin of the repairs on global routes, in percent
 export ROUTE_SLEW_MARGIN = 20
+# Setup margin of the sizing on routed wires, ns
+# Sign-off read setup at ss 0.23 ns above this stage's extraction on
+# release 1.1 (+0.711 against +0.479 ns), and release 1.3 aims at +0.6 ns.
+export ROUTED_SETUP_MARGIN ?= 0.45
 # Slew that the repair on routed wires aims at, ns (the SDC allows 0.5)
 export ECO_MAX_SLEW = 0.45
 # Hold margin of the repair on routed wires, ns

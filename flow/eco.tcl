@@ -140,7 +140,8 @@ report_corner_slack "eco $pass: routed" $reports/$output.rpt
 set route_time 0
 set pins [limit_violators]
 write_line "eco $pass: [llength $pins] pins over the slew or capacitance limit"
-if {[llength $pins] > 0} {
+set setup_short [expr {[worst_slack -max -scene slow] < $::env(ROUTED_SETUP_MARGIN)}]
+if {[llength $pins] > 0 || $setup_short} {
   # Note where every cell stands and what it is
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -195,6 +196,17 @@ if {[llength $pins] > 0} {
     }
   }
   write_line "eco $pass: $sized drivers sized up in [expr {$round - 1}] rounds, $split nets split by a buffer"
+
+  # Size the cells of the paths short of the setup margin
+  # The extracted wires read about 0.2 ns slower than sign-off's at ss, and
+  # the routed clock trees keep more skew than their estimates, so the
+  # margin is set above what the route stage kept. Sizing alone leaves the
+  # wires and pins as they stand.
+  if {$setup_short} {
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap \
+      -setup_margin $::env(ROUTED_SETUP_MARGIN)
+    report_corner_slack "eco $pass: setup sized" $reports/$output.rpt
+  }
 
   # Repair hold again
   # A buffer that splits a clock net delays the registers behind it, and the
