@@ -148,7 +148,8 @@ MODEL_SDC := $(VIEW_DIR)/model/acm_backend_func.sdc
 
 VIEWS := $(VIEW_DIR)/acm_backend.gds $(VIEW_DIR)/acm_backend.lef $(VIEW_DIR)/acm_backend.v \
   $(foreach corner,slow typical fast,$(VIEW_DIR)/acm_backend_$(corner).lib $(VIEW_DIR)/acm_backend_$(corner).spef) \
-  $(VIEW_DIR)/acm_backend_func.sdc $(VIEW_DIR)/acm_backend_shift.sdc $(VIEW_DIR)/acm_backend_pins.csv
+  $(VIEW_DIR)/acm_backend_func.sdc $(VIEW_DIR)/acm_backend_shift.sdc $(VIEW_DIR)/acm_backend_pins.csv \
+  $(VIEW_DIR)/acm_backend_spares.csv
 
 views: $(VIEWS) $(VIEW_DIR)/SHA256SUMS
 
@@ -171,6 +172,11 @@ $(VIEW_DIR)/acm_backend_pins.csv: flow/view_pins.tcl $(PNR_DIR)/final.odb
 	@mkdir -p $(@D) $(LOG_DIR)
 	@echo "layout: pin order"
 	bash -o pipefail -c '$(PNR) flow/view_pins.tcl 2>&1 | tee $(LOG_DIR)/10_view_pins.log'
+
+# Spare list, written by the field's measurement, which fails on a field
+# that breaks its rules
+$(VIEW_DIR)/acm_backend_spares.csv: scripts/spare_field.tcl $(PNR_DIR)/final.odb
+	$(MAKE) spare-field BAD=
 
 # Functional constraints without port drivers, for the timing models
 $(MODEL_SDC): $(FUNC_SDC) $(COMMON_SDC)
@@ -204,7 +210,7 @@ $(VIEW_DIR)/SHA256SUMS: $(addprefix $(VIEW_DIR)/,$(SUMMED_VIEWS))
 # The sign-off command compares each copy with the built view, so run this after every change
 # to the layout and commit the release's folder with it.
 COMMITTED_VIEWS := acm_backend.lef $(foreach corner,slow typical fast,acm_backend_$(corner).lib) \
-  acm_backend_func.sdc acm_backend_shift.sdc acm_backend_pins.csv SHA256SUMS
+  acm_backend_func.sdc acm_backend_shift.sdc acm_backend_pins.csv acm_backend_spares.csv SHA256SUMS
 
 COMMIT_DIR := views/1.3
 
@@ -213,6 +219,23 @@ views-commit: views
 	@mkdir -p $(COMMIT_DIR)
 	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) $(COMMIT_DIR)/
 	@echo "views: copied $(words $(COMMITTED_VIEWS)) files to $(COMMIT_DIR)/"
+
+# Pins and die against release 1.1
+# The LEF's pins (names, directions, shapes, layers, file order), the die and
+# the pin order file must equal release 1.1's, so that the block drops into
+# the chip's floorplan unchanged. BAD=1 checks a copy of the LEF with one
+# pin shape moved by one track, which must fail.
+PINS_REFERENCE_DIR := views/1.1
+PINS_BAD_LEF := build/check_pins/acm_backend_moved_pin.lef
+
+.PHONY: check-pins
+check-pins: scripts/compare_pins.py $(VIEW_DIR)/acm_backend.lef $(VIEW_DIR)/acm_backend_pins.csv
+	@mkdir -p $(dir $(PINS_BAD_LEF))
+	$(if $(BAD),sed '0,/RECT  1180.06 1574.39 1180.2 1574.88/s//RECT  1180.52 1574.39 1180.66 1574.88/' \
+	  $(VIEW_DIR)/acm_backend.lef > $(PINS_BAD_LEF))
+	python3 scripts/compare_pins.py --lef $(if $(BAD),$(PINS_BAD_LEF),$(VIEW_DIR)/acm_backend.lef) \
+	  --reference-lef $(PINS_REFERENCE_DIR)/acm_backend.lef \
+	  --order $(VIEW_DIR)/acm_backend_pins.csv --reference-order $(PINS_REFERENCE_DIR)/acm_backend_pins.csv
 
 # View check
 # Each corner's flat run and chip-level run have a session of their own. BAD=1 checks a copy of
@@ -259,7 +282,8 @@ signoff-base:
 	status=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)" \
 	    "$(MAKE) scan-shift NETLIST=$(PNR_DIR)/final.v" "$(MAKE) equiv-final" \
-	    "$(MAKE) xcheck-netlist" "$(MAKE) check_floorplan" "$(MAKE) check-views"; do \
+	    "$(MAKE) xcheck-netlist" "$(MAKE) check_floorplan" "$(MAKE) check-views" "$(MAKE) spare-field" \
+	    "$(MAKE) spare-bad-inputs" "$(MAKE) check-pins"; do \
 	  echo "signoff: $$step"; \
 	  if ! $$step; then echo "signoff: FAILED $$step"; status=1; fi; \
 	done; \
