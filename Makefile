@@ -26,6 +26,7 @@ include tools/tools.mk
 include tools/scan.mk
 -include flow/flow.mk
 -include flow/backend.mk
+include scripts/spares.mk
 include eco/eco.mk
 
 .PHONY: synth equiv-synth equiv-placed check-no512

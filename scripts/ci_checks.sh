@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(model function synthesis no-512 equivalence-synth four-state proofs placement floorplan scan-shift no-512-placed equivalence-placed early four-state-netlist)
+steps=(model function synthesis no-512 equivalence-synth four-state proofs placement floorplan scan-shift spare-scan-bad no-512-placed equivalence-placed early four-state-netlist)
 
 # Clear the results of an earlier run
 mkdir -p build/ci
@@ -44,6 +44,7 @@ step proofs make -j2 prove-labels prove-sign prove-pairs
 step placement make place
 step floorplan make check_floorplan
 step scan-shift make scan-shift
+step spare-scan-bad make spare-scan-bad-inputs
 step no-512-placed make check-no512
 step equivalence-placed make equiv-placed
 step early make early

@@ -57,3 +57,25 @@ override CHECK_DEF := $(SPARE_BAD_COPY).def
 override NETLIST := $(SPARE_BAD_COPY).v
 check_floorplan scan-shift: $(SPARE_BAD_COPY).def
 endif
+
+# Each bad copy run by the scan checks, which must fail with its message
+# Each bad run is a make of its own, so that BAD reaches only that run.
+define expect-failure
+if $(MAKE) $(1) > $(SPARE_BAD_DIR)/$(2).log 2>&1; then \
+  echo "spares: FAILED, make $(1) passed"; exit 1; fi
+grep -q $(3) $(SPARE_BAD_DIR)/$(2).log || { echo "spares: FAILED, make $(1) failed without $(3)"; exit 1; }
+@echo "spares: make $(1) failed as it must"
+endef
+
+.PHONY: spare-scan-bad-inputs spare-bad-inputs
+spare-scan-bad-inputs:
+	@mkdir -p $(SPARE_BAD_DIR)
+	$(call expect-failure,check_floorplan BAD=1,floorplan_chain,'runs through spare flop')
+	$(call expect-failure,check_floorplan BAD=enable,floorplan_enable,'scan_en reaches spare flop')
+	$(call expect-failure,scan-shift BAD=1,shift_chain,'SCAN SHIFT FAIL')
+	$(call expect-failure,scan-shift BAD=enable,shift_enable,'SCAN SHIFT FAIL')
+
+# The scan checks' bad copies and the field's, on the final database
+spare-bad-inputs: spare-scan-bad-inputs
+	$(call expect-failure,spare-field BAD=1,field_cluster,'FAIL')
+	$(call expect-failure,spare-field BAD=faults,field_faults,'FAIL')
