@@ -1,4 +1,4 @@
-# Counter write-back ECO on the routed database
+# Functional ECO on a routed database
 
 source [file join [file dirname [info script]] .. flow backend_common.tcl]
 load_stage $::env(ECO_START) 1

@@ -6,13 +6,19 @@ Each case must stop with its own message, and the good inputs must build:
 - good: the real inputs build.
 - live cell: a cell of the base that the reference keeps, listed for removal.
 - colliding name: an empty prefix, so copied cells take names that the base uses.
-- missing added register: the derived list without counter_taken, so that its
-  readers in the patch find no driver.
-- missing changed register: the plan's register list without one of the
-  derived registers, for the check that the ECO's plan runs first.
+- missing added register: the derived list without the first register that
+  the patch adds, so that its readers in the patch find no driver. A patch
+  that adds no register has no such case.
+- missing changed register: the ECO's register list without its first
+  pattern, for the check that the ECO's plan runs first.
 - undriven input: a base with one gate deleted whose output an unchanged
   register reads.
 - two drivers: a base in which one gate drives the net of another.
+
+It also writes the derived list without the first changed register that the
+base has (points_dropped.txt, and the register's name in
+dropped_register.txt), for the closing comparison of the reference build,
+which make runs.
 """
 
 import argparse
@@ -22,7 +28,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
-from netlist import MACRO, SEQUENTIAL, Netlist, liberty_pins, plain  # noqa: E402
+from netlist import MACRO, SEQUENTIAL, Netlist, liberty_pins, plain, register_name  # noqa: E402
 
 
 def run(command, log):
@@ -94,22 +100,32 @@ def main():
     code, text = build("colliding_name", prefix="")
     expect("empty prefix", code, text, "is used twice")
 
-    # The derived list without one added register
-    lines = [line for line in arguments.points.read_text().splitlines()
-             if "\tu_status_registers.counter_taken\t" not in line]
-    (work / "points_missing.txt").write_text("\n".join(lines) + "\n")
-    code, text = build("missing_added_register", points=work / "points_missing.txt")
-    expect("derived list without u_status_registers.counter_taken", code, text,
-           "neither in the base nor listed as changed")
+    # Sort the derived registers into changed and added ones
+    point_lines = [line for line in arguments.points.read_text().splitlines()
+                   if line.strip() and not line.startswith("#")]
+    base_registers = {register_name(plain(name)) for name, instance in base.instances.items()
+                      if SEQUENTIAL.search(instance.master)}
+    derived = sorted({line.split("\t")[1] for line in point_lines if line.startswith("pin\t")})
+    changed = [name for name in derived if name in base_registers]
+    added = [name for name in derived if name not in base_registers]
+    if not changed:
+        raise SystemExit("bad inputs: the derived list holds no register of the base")
 
-    # The plan's list without one derived register
-    registers = [pattern for pattern in arguments.registers if pattern != "u_axi_slave.s_axi_arready"]
-    if len(registers) == len(arguments.registers):
-        raise SystemExit("bad inputs: u_axi_slave.s_axi_arready is not in the plan's list")
+    # The derived list without one added register
+    if added:
+        lines = [line for line in point_lines if line.split("\t")[1] != added[0]]
+        (work / "points_missing.txt").write_text("\n".join(lines) + "\n")
+        code, text = build("missing_added_register", points=work / "points_missing.txt")
+        expect(f"derived list without {added[0]}", code, text, "neither in the base nor listed as changed")
+    else:
+        print("note  derived list without an added register: not run, the patch adds no register")
+
+    # The plan's list without its first pattern
+    registers = arguments.registers[1:]
     code, text = run([sys.executable, str(HERE / "check_registers.py"), "--points", str(arguments.points),
                       "--patched", str(arguments.patched), "--registers", *registers],
                      work / "missing_changed_register.log")
-    expect("plan's list without u_axi_slave.s_axi_arready", code, text, "changes, but the plan does not list it")
+    expect(f"plan's list without {arguments.registers[0]}", code, text, "changes, but the plan does not list it")
 
     # A base gate deleted whose output a register that the patch keeps reads
     for name in sorted(base.instances):
@@ -137,6 +153,11 @@ def main():
     doubled.write(work / "base_doubled.v", f"base with {plain(first.name)} on the net of {plain(second.name)}")
     code, text = build("two_drivers", base=work / "base_doubled.v")
     expect(f"base with {plain(first.name)} driving {plain(second_net)}", code, text, "drivers")
+
+    # The derived list without one changed register, for the closing comparison
+    lines = [line for line in point_lines if line.split("\t")[1] != changed[0]]
+    (work / "points_dropped.txt").write_text("\n".join(lines) + "\n")
+    (work / "dropped_register.txt").write_text(changed[0] + "\n")
 
     print(f"bad inputs: {sum(results)} of {len(results)} cases as expected")
     if not all(results):
