@@ -418,11 +418,12 @@ Release 1.2
 
 Release 1.2 is a functional ECO on release 1.1's routed layout. The outline,
 the pins and their order, the banks, the power grid and both clock trees are
-release 1.1's, and no existing cell has moved. Its views are built from the
-ECO's layout by ``make eco-views`` into build/eco/pnr/views/ and committed in
-views/1.2/ beside release 1.1's in views/. Release 1.2.1 changes only the
-reference netlist that the ECO is signed off against; its layout and views
-are release 1.2's, byte for byte, so nothing below changes for the chip.
+release 1.1's, and no existing cell has moved. Its views were built from the
+ECO's layout and committed in views/1.2/ beside release 1.1's in views/, and
+release 1.2.1's commit (tag ``v1.2.1``) keeps them. Release 1.2.1 changes
+only the reference netlist that the ECO is signed off against; its layout and
+views are release 1.2's, byte for byte, so nothing below changes for the
+chip.
 
 Scan chains
 ~~~~~~~~~~~
@@ -445,11 +446,11 @@ Port timing of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patch changes the AXI slave's handshake logic and the counters, so the
-AXI ports' arcs move. ``eco/compare_views.py`` compares the committed
-models of the two releases; the larger moves are below (ss model, with the
-ff model in parentheses). Every other arc moved by less than 0.09 ns at ss
-and 0.03 ns at ff, the clocks' insertion by less than 0.04 ns, and clk's
-minimum period in the ff model from 3.97 to 4.03 ns.
+AXI ports' arcs move. The larger moves between the committed models of the
+two releases are below (ss model, with the ff model in parentheses). Every
+other arc moved by less than 0.09 ns at ss and 0.03 ns at ff, the clocks'
+insertion by less than 0.04 ns, and clk's minimum period in the ff model from
+3.97 to 4.03 ns.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +482,8 @@ minimum period in the ff model from 3.97 to 4.03 ns.
      - from 0.34 ns less to 0.38 ns more, by bit (0.12 to 0.14 ns either
        way)
 
-The figures compare views/acm_backend_*.lib with views/1.2/acm_backend_*.lib.
+The figures compare views/acm_backend_*.lib with views/1.2/acm_backend_*.lib
+at tag ``v1.2.1``.
 
 Re-time the AXI interface on the 1.2 models. The block's own constraints are
 met with the same margins as release 1.1 (setup +0.711 ns at ss, hold
