@@ -4,7 +4,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(model function synthesis no-512 equivalence-synth four-state proofs placement floorplan scan-shift no-512-placed equivalence-placed early four-state-netlist)
+steps=(model function synthesis no-512 equivalence-synth eco-reference four-state proofs placement eco-plan floorplan
+  scan-shift no-512-placed equivalence-placed early four-state-netlist)
 
 # Clear the results of an earlier run
 mkdir -p build/ci
@@ -39,9 +40,17 @@ step model make test-model
 step synthesis make synth
 step no-512 make check-no512-synth
 step equivalence-synth make equiv-synth
+
+# Run the test ECO on the synthesized netlist
+# The patch planner follows on the placed netlist. The ECO stage needs a
+# routed database, which CI does not build, so it is not run here.
+eco=(make ECO_SETTINGS=tests/eco/settings.mk)
+step eco-reference "${eco[@]}" eco-registers-check eco-reference eco-reference-bad-inputs eco-prove-reference
+
 step four-state make xcheck
 step proofs make -j2 prove-labels prove-sign prove-pairs
 step placement make place
+step eco-plan "${eco[@]}" eco-plan
 step floorplan make check_floorplan
 step scan-shift make scan-shift
 step no-512-placed make check-no512
