@@ -11,7 +11,8 @@ frame's header, measures the frame's signal and noise power from its pilots,
 holds the frame's 1,024 data symbols in a ping-pong buffer until the last
 pilot has arrived, and then demaps them into max-log LLRs at one symbol per
 cycle. An AXI4-Lite slave holds the per-modcod ring tables and reads back the
-per-frame SNR and the ring tracker's factors.
+per-frame SNR, the ring tracker's factors and the frame counters, which
+software restarts by writing back the value that it read.
 
 The block is closed flat, as one level named ``acm_backend``, in sky130hd at
 80 MHz with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. The 512x32
@@ -26,7 +27,9 @@ called for (the shared table select). The first full sign-off run on the
 routed design found no fault that needs the RTL. A later RTL change needs a
 reason from a sign-off report, a review or a failing test, and is listed
 here with it. The outline (core 2,330.36 x 1,553.12 um at 46.2%) is fixed
-with the freeze.
+with the freeze. The counter write-back, which release 1.2 added as an ECO,
+is part of the RTL since commit ``c9c426a`` (release 1.3), applied as
+release 1.2's patch with no other edit (see AXI slave and registers).
 
 Frame format
 ------------
@@ -114,11 +117,12 @@ Units
        entry select shared by AXI reads and the fetch
    * - ``axi_slave``
      - axi_clk
-     - AXI4-Lite slave, control register and readback
+     - AXI4-Lite slave, control register, counter write requests and
+       readback
    * - ``status_registers``
      - clk
-     - Status outputs, counters, last report and factor mirror, fed by the
-       result bus
+     - Status outputs, counters with their write-back, last report and
+       factor mirror, fed by the result bus
 
 The wrappers ``sram_bank``, ``clock_gate`` (sky130 ``sdlclkp``) and
 ``reset_sync`` hold every kit cell and macro that the RTL names.
@@ -556,6 +560,152 @@ between clk and axi_clk are clocked within 0.207 ns of each other at ss,
 0.083 ns at tt and 0.053 ns at ff. Each clock's insertion per corner is in
 the integration notes.
 
+AXI slave and registers
+-----------------------
+
+The AXI slave (``axi_slave``) runs on axi_clk and handles one transaction at
+a time. It takes a write when awvalid and wvalid are both high, and a read
+when arvalid is high and no write waits, so a write goes first when both
+wait. The word address and the write data stay in the slave's request
+registers until the next transaction. The ring table is on axi_clk too,
+while the counters, LAST_REPORT and the factor mirror are held in
+``status_registers`` on clk. The slave reads them, and sends counter writes
+to them, over paths between related clocks. The interface specification
+gives each register's fields, reset value and timing as software sees them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Held in
+     - A write
+   * - 0x000 + 8m, 0x004 + 8m
+     - ENTRY_W0[m], ENTRY_W1[m]
+     - ``ring_table`` (axi_clk)
+     - loads the staging register, or commits it with word 1 and sets the
+       entry's valid bit
+   * - 0x400
+     - CONTROL
+     - ``axi_slave`` (axi_clk)
+     - sets HDR_MIN
+   * - 0x404, 0x408, 0x40C
+     - FRAMES_DEMAPPED, FRAMES_ABORTED, HEADER_ERRORS
+     - ``status_registers`` (clk)
+     - subtracts the written bits 15:0 from that counter
+   * - 0x410, 0x440 + 4i
+     - LAST_REPORT, FACTOR[i]
+     - ``status_registers`` (clk)
+     - is ignored
+
+Counter write-back
+~~~~~~~~~~~~~~~~~~
+
+Software reads the three frame counters to measure the link over an
+interval, and restarts a counter by writing to it. A write subtracts the
+written bits 15:0 from that counter, modulo 2^16. Software that writes back
+the value it has just read starts a new interval and keeps every event that
+came after its read. A plain clear would lose the events between the read
+and the clear, at full rate a frame in about one interval in 14 with a 1 us
+gap (design review, Release 1.2 counter write-back).
+
+When the handshake of a counter write completes, the slave sets
+``counter_request``, an axi_clk flip-flop of its own, and the counter's
+select and the written value come straight from the request registers. In
+``status_registers`` the clk flip-flop ``counter_taken`` follows the request
+one clk edge later, so each request deducts on exactly one clk edge.
+
+Timing of a deduction
+~~~~~~~~~~~~~~~~~~~~~
+
+Number the clk edges of a counter write e0, e1, e2 and so on, with e0 the
+axi_clk edge at which ``write_accept`` rises. axi_clk edges are the even
+ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - What happens
+   * - e0
+     - ``write_accept`` (awready, wready) rises; the address and data are
+       taken
+   * - e2
+     - the handshake completes and ``write_accept`` falls; the axi_clk flop
+       ``counter_request`` rises for a counter address
+   * - e3
+     - the counter takes count + event − value; ``counter_taken`` rises
+   * - e4
+     - ``s_axi_bvalid`` rises; ``counter_request`` falls
+   * - e5
+     - ``counter_taken`` falls
+
+The event is 1 when a report that the counter counts reaches the status
+ports on the same edge e3, so no event is lost or counted twice. The
+deduction acts on e3 alone, because ``counter_taken`` follows the request one
+clk edge later and blocks it on e4. A counter write's response comes one
+axi_clk cycle later than a CONTROL write's, and the slave starts no other
+transaction while ``counter_request`` is high, so a read that is accepted
+after the response returns the new count or a later one. The request
+crosses from axi_clk to clk with no synchronizer, as a path between related
+clocks: ``counter_request`` is launched at e2 and the counters take it at e3,
+12.5 ns later, and the address and data are held from e0 to the next
+transaction. No multicycle path is declared.
+
+Resets around a deduction
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``counter_request`` resets from the AXI domain's read reset, the flip-flop
+after the reset synchronizer, so an AXI reset clears it only on an axi_clk
+edge and clk never sees it fall between edges. ``counter_taken`` resets high
+from the core's read reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - axi_rst_n falls in
+     - Handshake
+     - Deduction
+     - Response
+   * - the clk cycle before e0, or earlier
+     - none
+     - none
+     - none
+   * - e0 to e1, or e1 to e2
+     - none, because ``write_accept`` clears at once
+     - none
+     - none
+   * - e2 to e3
+     - complete
+     - on e3, because ``counter_request`` holds until e4
+     - lost to the reset
+   * - e3 to e4
+     - complete
+     - done on e3
+     - lost to the reset
+   * - after e4
+     - complete
+     - done on e3
+     - cleared by the reset if still pending
+
+A deduction therefore happens exactly when the handshake completes, and the
+count never changes between clk edges. A counter write while the core is in
+reset is accepted and answered and has no effect, because the counters are
+held at 0 and ``counter_taken`` at 1. A request that is still high when the
+core leaves reset finds ``counter_taken`` high and is ignored.
+
+The adders
+~~~~~~~~~~
+
+Each counter adds its event and the complement of the written value with a
+carry in, and an event in the cycle of a deduction takes one off the value
+first. The written value is held from the write's first cycle, so its
+decrement settles long before the deduction. Each byte is added alone, and
+the lower byte's carry picks one of two sums of the upper byte, because a
+carry that ripples through all 16 bits takes about 11 ns at ss with the AXI
+strip's wires. In release 1.2 a plain 16-bit add missed setup at ss by 0.51
+to 1.24 ns on the extracted ECO layout (runs/, Counter write-back ECO).
+
 Size and floorplan
 ------------------
 
@@ -654,292 +804,250 @@ ordered it by bit and spread each entry's flops over 2,023 um of the strip,
 so its gates needed 2,267 buffers; now they need 580 (runs/, Clock trees of
 release 1.1).
 
-Counter write-back
-------------------
+Functional ECO
+--------------
 
-Release 1.2 lets software restart FRAMES_DEMAPPED, FRAMES_ABORTED and
-HEADER_ERRORS without a core reset. A write to one of them subtracts the
-written bits 15:0 from that counter, modulo 2^16, so software that writes back
-the value it has just read starts a new interval and keeps every event that
-came after its read. The interface specification gives the rule as software
-sees it. The change is made as a functional ECO on release 1.1's routed
-database, and the RTL of release 1.1 stays as it is; eco/rtl.patch holds the
-change, and make applies it to a copy under build/eco.
+A late change to a block whose layout is already in the chip is made as a
+functional ECO on its routed database. The frozen design's RTL, scripts and
+views stay as they are, so that make still rebuilds that database, and the
+change comes as an RTL patch and a test patch that make applies to a copy
+of the sources. The ECO copies the cones of the changed registers from a
+synthesis of the patched copy into the routed database. Its netlist is
+proved equal to a reference netlist, which is the start's synthesized
+netlist with the same cones spliced in, so that logic outside the patch
+keeps the structure that the layout implements. eco/eco.mk holds the steps.
 
-Timing of a deduction
-~~~~~~~~~~~~~~~~~~~~~
+Settings
+~~~~~~~~
 
-Number the clk edges of a counter write e0, e1, e2 and so on, with e0 the
-axi_clk edge at which ``write_accept`` rises. axi_clk edges are the even
-ones.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - What happens
-   * - e0
-     - ``write_accept`` (awready, wready) rises; the address and data are
-       taken
-   * - e2
-     - the handshake completes and ``write_accept`` falls; the axi_clk flop
-       ``counter_request`` rises for a counter address
-   * - e3
-     - the counter takes count + event − value; ``counter_taken`` rises
-   * - e4
-     - ``s_axi_bvalid`` rises; ``counter_request`` falls
-   * - e5
-     - ``counter_taken`` falls
-
-The event is 1 when a report that the counter counts reaches the status
-ports on the same edge e3, so no event is lost or counted twice. The
-deduction acts on e3 alone, because ``counter_taken`` follows the request one
-clk edge later and blocks it on e4. A counter write's response comes one
-axi_clk cycle later than a CONTROL write's, and the slave starts no other
-transaction while ``counter_request`` is high, so a read that is accepted
-after the response returns the new count or a later one. The request
-crosses from axi_clk to clk with no synchronizer, as a path between related
-clocks: ``counter_request`` is launched at e2 and the counters take it at e3,
-12.5 ns later, and the address and data are held from e0 to the next
-transaction. No multicycle path is declared.
-
-Resets around a deduction
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``counter_request`` resets from the AXI domain's read reset, the flip-flop
-after the reset synchronizer, so an AXI reset clears it only on an axi_clk
-edge and clk never sees it fall between edges. ``counter_taken`` resets high
-from the core's read reset.
+An ECO names its inputs in make variables. They have no defaults, because
+each belongs to one change. You set them in a make file named by
+``ECO_SETTINGS`` (tests/eco/settings.mk is an example) or on the command
+line. A target stops with the name of the first setting that it needs and
+finds empty, and a rule runs again when a setting that it reads changes.
 
 .. list-table::
    :header-rows: 1
 
-   * - axi_rst_n falls in
-     - Handshake
-     - Deduction
-     - Response
-   * - the clk cycle before e0, or earlier
-     - none
-     - none
-     - none
-   * - e0 to e1, or e1 to e2
-     - none, because ``write_accept`` clears at once
-     - none
-     - none
-   * - e2 to e3
-     - complete
-     - on e3, because ``counter_request`` holds until e4
-     - lost to the reset
-   * - e3 to e4
-     - complete
-     - done on e3
-     - lost to the reset
-   * - after e4
-     - complete
-     - done on e3
-     - cleared by the reset if still pending
-
-A deduction therefore happens exactly when the handshake completes, and the
-count never changes between clk edges. A counter write while the core is in
-reset is accepted and answered and has no effect, because the counters are
-held at 0 and ``counter_taken`` at 1. A request that is still high when the
-core leaves reset finds ``counter_taken`` high and is ignored.
-
-The adders
-~~~~~~~~~~
-
-Each counter adds its event and the complement of the written value with a
-carry in, and an event in the cycle of a deduction takes one off the value
-first. The upper byte is added twice, with and without the lower byte's
-carry, and that carry picks one sum. The patch's cells are placed into the
-finished AXI strip, where in the first trials the wires and rebuffers added
-about 3 ns to these paths over synthesis's estimate, so the patched copy is
-synthesized with the counters' cones bounded to 6.5 ns
-(constraints/acm_backend_eco_synthesis.sdc). A plain 16-bit add, as synthesis
-left it without the bound, missed setup at ss by 0.51 to 1.24 ns on the
-extracted ECO layout (runs/, Counter write-back ECO).
-
-The patch
-~~~~~~~~~
-
-make eco-plan plans the patch from the synthesis of the patched copy before
-the ECO runs, and counts on release 1.1's routed netlist the cells that it
-leaves dead. It runs only when its register list equals the derived list of
-changed registers (The reference netlist, below). The ECO stage copies each
-changed register's fan-in cone from the synthesis of the patched copy, by
-register name, up to registers, ports and macros. A register pin
-that the reference drives straight from a port or a register, and that the
-layout already drives from the same one through buffers, keeps its wiring, so
-the AXI write data keeps the hold buffers of release 1.1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Planned
-     - Measured
-   * - registers whose next state changes
-     - 88: the three counters (48), ``write_accept``, ``s_axi_arready`` and
-       ``s_axi_bvalid`` (the idle term), ``word_address`` (10) and
-       ``write_data`` (27 bits, their enable)
-     - 88, equal to the derived list; equivalence with the reference
-       netlist holds
-   * - register pins rewired
-     - 98: 61 D and 37 DE
-     - 98
-   * - cells copied from the synthesis of the patched copy
-     - 604
-     - 604
-   * - flip-flops added
-     - 2: ``counter_request`` (axi_clk) and ``counter_taken`` (clk), as scan
-       flops (sdfrtp, sdfstp)
-     - 2: ``counter_request`` in chain 0 (977 flops) and ``counter_taken``
-       in chain 7 (905 flops)
-   * - repair cells on the patch's nets
+   * - Variable
+     - Content
+     - Needed by
+   * - ``ECO_START_CONFIG``
+     - the sign-off configuration whose final database the ECO starts from.
+       Its ``files.synth`` is the base netlist, and the database beside its
+       ``files.def`` (``.odb`` for ``.def``) is the start database
+     - eco-points and every step after it
+   * - ``ECO_RTL_PATCH``
+     - the RTL patch, applied to the copy with ``-p1``
+     - every step
+   * - ``ECO_TESTS_PATCH``
+     - the patch of the bench, the model and the case generator
+     - eco-source
+   * - ``ECO_REGISTERS``
+     - the registers whose next state the patch changes and the registers
+       that it adds, by hierarchical name, ``*`` allowed
+     - eco-registers-check and every step after it
+   * - ``ECO_PREFIX``
+     - the prefix of the cells and nets that the reference build copies
+     - eco-reference and its bad inputs
+   * - ``ECO_SETUP_MARGIN``
+     - the setup margin in ns that the ECO stage's repair aims at, a little
+       above the start layout's worst setup slack at ss
+     - eco-layout
+   * - ``ECO_SYNTH_SDC``
+     - optional constraints for the synthesis of the patched copy, in place
+       of the functional constraints, for example a tighter bound on the
+       patch's cones, whose cells go into a finished layout
+     - eco-synth
+   * - ``ECO_LAYOUT_NETLIST``
+     - the netlist that the plan is made on, by default the start
+       database's. The ECO stage stops on a plan made on another netlist
+     - eco-plan
+   * - ``ECO_DIR``
+     - the ECO's folder, build/eco by default
      -
-     - 349, and one buffer that splits a net after the route
-   * - cells added, at most
-     - 1,212, twice the 606 above
-     - 956
-   * - cells left dead and removed
-     - 184: 115 gates of the old counter and enable logic and 69 buffers on
-       their nets (26 rebuffers, 25 hold buffers, 10 remap buffers and 8 slew
-       buffers)
-     - 184, the same cells
-   * - cells moved, cells resized
-     - 0
-     - 0, 0
 
-The measured figures are the frozen check's of the sign-off run of release
-1.2 and the ECO stage's report (build/eco/pnr/reports/eco.rpt).
+For an ECO on this tree's layout, ``ECO_START_CONFIG`` is
+signoff/acm_backend.toml. The base netlist is then build/synth/acm_backend.v
+and the start database build/pnr/final.odb, which make builds on the way. An
+ECO on an earlier release's layout, or on another ECO's, names that
+configuration, whose ``files.synth`` is, for an ECO, its reference netlist.
+Those files are built at that configuration's commit, and make stops if
+they are missing.
 
-Each added flop joins a leaf of its own clock's tree that is driven by a
-clkbuf_8 or clkbuf_16 and has room for one more pin, the one with a register
-nearest to the flop, and stands next to that register. The leaves were sized
-down to their loads, and few clk leaves reach the strip's top rows. It takes
-its reset from the nearest register on the same reset net, and is stitched
-into a chain of its own domain ahead of the nearest scan flop on the same
-leaf, by a local rewire, so that chain grows by one. Reset synchronizer
-stages are passed over for both.
+Steps
+~~~~~
 
-Every existing cell is locked while the new cells are legalized, and every
-net and cell but the patch's is dont_touch while the patch is repaired, so
-the repair can only size the new cells and buffer the new and rewired nets.
-After the detailed route the stage extracts the wires, and a second session
-sizes up the patch's drivers of any pin over the slew or capacitance limit,
-splits the nets of those with no larger size, and routes them again.
+.. list-table::
+   :header-rows: 1
 
-The reference netlist
-~~~~~~~~~~~~~~~~~~~~~
+   * - Target
+     - What it does
+   * - eco-source, eco-synth
+     - The patched copy is made in the ECO's folder. Each patch must apply
+       with no offset or fuzz, and the RTL and the tests are patched in two
+       steps, so that a change to the tests alone leaves the synthesis and
+       the layout as they are. The patched RTL goes through the release's
+       synthesis script. This synthesis is the source of the patch's cells
+       and the one independently synthesized netlist that the ECO's netlist
+       is proved against.
+   * - eco-points
+     - The base and the synthesis of the patched copy are both cut at every
+       register, latch, clock gate and macro (eco/cut_registers.py), so that
+       each output pin becomes an input and each input pin an output of the
+       same name on both sides. The equivalence checker compares the two cut
+       netlists point by point, which compares each register's data, enable,
+       clock and reset pins, each macro input pin and each output. The
+       points that differ are the changed points. A point that the checker
+       leaves open, any exit code but equal or not equal, or a list as long
+       as the job lets it report fails the step.
+   * - eco-registers-check
+     - ``ECO_REGISTERS``, expanded on the patched synthesis, must equal the
+       registers of the changed points. A changed output or macro pin fails
+       the check, since the plan copies register cones only.
+   * - eco-reference
+     - eco/build_reference.py reads only the base, the synthesis of the
+       patched copy and the changed points. It copies each changed and added
+       register and its fan-in cone back to registers, macros, ports and
+       constants, by register name, with ``ECO_PREFIX`` on copied gates and
+       nets, since both syntheses number their cells from the same counter.
+       A copied register keeps its name and drives the base's nets. The
+       base's gates that no load reads are then removed, found by load count
+       on the rewired base. The build stops on a removed cell that a load
+       still reads, an input that nothing drives, a net with two drivers, a
+       name used twice and a cone that reads a register that neither the
+       base nor the list has. The result is compared with the synthesis of
+       the patched copy as in eco-points and must equal it at every point,
+       or make deletes it.
+   * - eco-reference-bad-inputs
+     - The reference build runs on bad inputs, and each must stop it with
+       its own message: a live cell listed for removal, an empty prefix, the
+       changed points without an added register, ``ECO_REGISTERS`` without
+       its first pattern (for the register check), a base with a gate
+       deleted and a base with a net driven twice. Then the changed points
+       without their first changed register must give a reference that the
+       closing comparison rejects.
+   * - eco-prove-reference
+     - The reference is proved equal to the patched RTL, as a whole, with
+       scan held off, by the project's equivalence checker. The reference and
+       the ECO share the changed points and the cones, so a fault there would
+       be in both, and the ECO's sign-off runs only after this proof passes.
+   * - eco-plan
+     - eco/plan_patch.py plans the patch on the layout's netlist: the cone
+       cells to copy, the flops to add, the register pins to rewire and the
+       cells left dead, antenna diodes included. A register pin that the
+       layout already drives from the same register or port through buffers
+       keeps its wiring and its hold buffers. The added flops and the dead
+       cells are also written as the frozen check's exceptions
+       (frozen_except.toml).
+   * - eco-layout
+     - The ECO stage (eco/functional_eco.tcl, then eco/eco_sizing.tcl) runs
+       on the start database. It removes the dead cells and places the new
+       cells in free sites at the centre of what they connect to, with every
+       existing cell locked. Each new flop is a scan flop on a leaf of its
+       own clock driven by a clkbuf_8 or clkbuf_16, and is stitched into a
+       chain of its domain. Only the new cells and nets are repaired, the
+       touched nets are routed again, and after extraction a second session
+       sizes up the patch's drivers of any pin over the slew or capacitance
+       limit.
+   * - eco-gds, eco-views, eco-corner-reports, eco-picture
+     - the ECO's GDS, its views and corner reports by the release's rules,
+       and a picture of the patched region
+   * - eco-equiv-final, eco-equiv-fresh, eco-scan-shift,
+       eco-xcheck-netlist, eco-check-views
+     - the own checks: the ECO's netlist against the patched RTL and against
+       the synthesis of the patched copy, the scan shift through every
+       chain, the four-state check on the reference netlist and the view
+       check
 
-The sign-off command's equivalence check compares the ECO's final netlist
-with the configuration's synthesized netlist, register by register, and fails
-on any point that it cannot decide. Release 1.2 gave it a fresh synthesis of
-the patched copy. Synthesis builds the flat design as a whole, and the small
-patch in the AXI strip gave 546 of the demapper's 552 distance-multiplier
-product registers another structure, while the ECO's netlist keeps release
-1.1's; the check left 127 of them undecided, and release 1.2 did not sign off
-the ECO. Since release 1.2.1 the reference netlist is release 1.1's
-synthesized netlist with the patch spliced in, so that it differs from the
-netlist that the layout implements only in the patch, as an ECO's reference
-should.
+The ECO stage adds cells, so its change reaches every layer at the patch's
+sites, and it does not use spare cells. An ECO also needs a sign-off
+configuration of its own: it includes the locked limits, names the
+reference netlist as ``files.synth`` and the ECO's database as
+``files.def``, and has a ``[frozen]`` table whose start is the start
+database, with the plan's exceptions. Its sign-off target runs
+eco-prove-reference ahead of the command and the own checks after it.
+Release 1.2.1's configuration and target, at tag ``v1.2.1``, are an example.
+
+Test ECO
+~~~~~~~~
+
+So that the steps are tested on inputs that this tree builds, CI runs them
+on a test ECO. tests/eco/rtl.patch lets the AXI slave take a waiting read
+first after each write, which adds the flip-flop ``read_turn``, and
+tests/eco/settings.mk names signoff/acm_backend.toml as the start. After the
+proof of the synthesized netlist, make ci runs eco-registers-check,
+eco-reference, eco-reference-bad-inputs and eco-prove-reference, and after
+placement it runs eco-plan on the placed netlist. The ECO stage and the
+checks of the ECO's layout need a routed database, which CI does not build,
+so CI does not run them. The test ECO has no test patch, so eco-source is
+not run either.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - What it does
-   * - Base
-     - The ``files.synth`` of the configuration whose final database is the
-       ECO's start: for this ECO, ``acm_backend``'s, release 1.1's
-       synthesized netlist (build/synth/acm_backend.v), which ``acm_backend``'s
-       equivalence check already compares release 1.1's layout with. make
-       reads the path from that configuration. An ECO on release 1.2.1's
-       layout takes this ECO's reference netlist as its base, and release
-       1.2.1's commit keeps it buildable.
-   * - Changed points (make eco-points)
-     - Both the base and the synthesis of the patched copy are cut at every
-       register, latch, clock gate and macro (eco/cut_registers.py): each
-       output pin becomes an input and each input pin an output of the same
-       name on both sides. The equivalence checker compares the two cut
-       netlists point by point, which compares each register's data, enable,
-       clock and reset pins, each macro input pin and each output, with the
-       paired registers' outputs as common inputs. The points that differ are
-       the changed points (build/eco/compare/points.txt). A point that the
-       checker leaves open, any exit code but equal or not equal, or a list
-       as long as the job lets it report fails the step.
-   * - Register check (make eco-registers-check)
-     - The plan's register list, expanded on the patched synthesis, must
-       equal the registers of the changed points, and a changed output or
-       macro pin fails it, since the plan copies register cones only. The
-       patch plan and the reference build both wait for it.
-   * - Splice (make eco-reference)
-     - eco/build_reference.py reads only the base, the synthesis of the
-       patched copy and the changed points. It copies each changed register,
-       each register that only the patched synthesis has, and their fan-in
-       cones back to registers, macros, ports and constants, by register name.
-       Copied gates and nets get the prefix ``eco12_``, since both syntheses
-       number their cells from the same counter; a copied register keeps its
-       name and drives the base's nets. A changed macro input pin or output
-       is rewired to the copied cone in the same way. Then the base's gates
-       that no load reads are removed, found by load count on the rewired
-       base itself. The build stops on a removed cell that a load still
-       reads, an input that nothing drives, a net with two drivers, a name
-       used twice and a cone that reads a register that neither the base nor
-       the list has.
-   * - Closing comparison
-     - The reference is cut and compared with the synthesis of the patched
-       copy in the same way, and must be equal at every point, or make
-       deletes it. A changed register left out of the list fails here.
-   * - Proof (make eco-prove-reference)
-     - The reference and the ECO share the changed points and the cones, so
-       a fault there would be in both. The reference is proved equal to the
-       patched RTL, as a whole, with scan held off, by the project's
-       equivalence checker. ``make signoff`` runs this proof ahead of the
-       sign-off command and does not run the command if it fails.
+     - Result on this tree
+   * - changed points
+     - 42 pins on 40 registers: ``write_accept`` and ``s_axi_arready`` (D),
+       ``word_address`` (10, D), ``write_data`` (27, DE) and the added
+       ``read_turn`` (CLK, D, RESET_B), equal to the settings' list
+   * - reference netlist
+     - 26 cells copied, 17 gates of the base removed, 70,200 cells against
+       the base's 70,190, equal to the patched synthesis at every point
+   * - bad inputs
+     - 7 of 7 stop with their own message, and the closing comparison finds
+       ``s_axi_arready`` when it is left out of the changed points
+   * - proof against the patched RTL
+     - equivalent
+   * - plan on the placed netlist
+     - 49 register pins rewired, 27 cells to add, 39 cells left dead
+
+Release 1.2 and 1.2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 added the counter write-back as a functional ECO on release
+1.1's routed database, and release 1.2.1 signed it off against a spliced
+reference netlist. The steps above are theirs, with their values moved to
+settings.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Reference netlist (make eco-reference)
-     - ECO layout (make eco-plan and the ECO stage)
-   * - changed points
-     - 104 pins: 88 changed registers (51 on D alone, 27 on DE alone, 10 on
-       both) and the two added flops (CLK, D and reset each)
-     - the same 90 registers
-   * - cells copied
-     - 606, all of each changed pin's cone
-     - 604: a pin that the layout already drives from the same register or
-       port through buffers keeps its wiring
-   * - cells removed
-     - 121 gates of the base, all dead once the changed registers are
-       rewired; they include the 115 gates that the layout removes
-     - 184 cells of the routed netlist: the same 115 gates and 69 route-stage
-       buffers that the base never had
-   * - cells, macros aside
-     - 69,961 (the base 69,474, the fresh synthesis 70,810)
-     -
+     - Release 1.2 and 1.2.1
+   * - registers whose next state changes
+     - 88: the three counters (48), ``write_accept``, ``s_axi_arready`` and
+       ``s_axi_bvalid``, ``word_address`` (10) and ``write_data`` (27 bits,
+       their enable)
+   * - flip-flops added
+     - ``counter_request`` (axi_clk) in chain 0 and ``counter_taken`` (clk)
+       in chain 7, as scan flops
+   * - cells added to the layout
+     - 956 (604 cone cells, 2 flops, 350 repair and sizing cells), against
+       at most 1,212
+   * - cells removed from the layout
+     - 184: 115 gates and 69 route-stage buffers; no cell moved or resized
+   * - setup at ss, hold at ff
+     - +0.711 and +0.146 ns, as release 1.1
+   * - reference netlist of release 1.2.1
+     - 104 changed points, 606 cells copied, 121 gates of the base removed,
+       69,961 cells
 
-The fresh synthesis of the patched copy keeps its own path
-(build/eco/synth/acm_backend.v). It is the source of the patch's cells for
-the plan and for the splice, so the ECO's database, netlist, GDS and views
-are those of release 1.2, and the one independently synthesized netlist
-that the ECO's netlist is proved against.
+Release 1.2 compared the ECO's netlist with a fresh synthesis of the
+patched copy. Synthesis builds the flat design as a whole, and the small
+patch gave 546 of the demapper's 552 product registers another structure,
+so the sign-off command's equivalence check left 127 of them undecided and
+the ECO did not sign off. Release 1.2.1 spliced the patch into release
+1.1's synthesized netlist instead, and both configurations signed off. The
+patched copy was synthesized with the counters' cones bounded to 6.5 ns,
+because the patch's cells went into the finished AXI strip, where wires and
+rebuffers added about 3 ns over synthesis's estimate. The block's own
+synthesis has no such bound.
 
-The chain of proofs that signs off the ECO's function:
-
-- the reference netlist equals the synthesis of the patched copy, register
-  by register (the closing comparison), and the patched RTL, as a whole
-  (make eco-prove-reference, the project's equivalence checker);
-- the ECO's final netlist equals the reference netlist, register by register
-  (the sign-off command's equiv check, whose ``files.synth`` is the
-  reference);
-- the ECO's final netlist equals the patched RTL (the command's rtl check,
-  and make eco-equiv-final with the project's checker) and the synthesis of
-  the patched copy (make eco-equiv-fresh);
-- the four-state check runs on the reference netlist (make
-  eco-xcheck-netlist), and the command's gatesim check on the ECO's netlist.
-
-The figures are those of the reference build and the size check in the
-record run of release 1.2.1 on ``efdc8f0`` (runs/, Counter write-back ECO).
+Release 1.3 applied the two patches to the sources (commit ``c9c426a``), so
+they no longer apply, and the ECO's configuration ``acm_backend_eco``, its
+patches, its views in views/1.2/ and its own make targets left the working
+tree. Release 1.2.1's commit (tag ``v1.2.1``) keeps both configurations
+and their make targets, and its recorded release run is its sign-off
+(runs/, Counter write-back ECO, and Release run).
