@@ -82,18 +82,18 @@ $(ECO_RTL_FILES): $(ECO_DIR)/rtl.stamp
 # Its variables are private, so that the copy of the sources and the base's
 # synthesis, when make builds them on the way, keep their own.
 # The patched RTL goes through the release's synthesis script unchanged, with
-# the release's constraints or, where ECO_SYNTH_SDC names a file, with that
+# the release's synthesis constraints or, where ECO_SYNTH_SDC names a file, with that
 # file, which can bound the patch's cones more tightly than the finished
 # layout's wires allow for. It is the source of the patch's cells, for the
 # ECO's plan and for the reference netlist, and the one independently
 # synthesized netlist that the ECO's netlist is proved against.
-ECO_FUNC_SDC := $(or $(ECO_SYNTH_SDC),$(FUNC_SDC))
+ECO_SYNTHESIS_SDC := $(or $(ECO_SYNTH_SDC),$(SYNTH_SDC))
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 $(ECO_SYNTH_NETLIST): private SYNTH_DIR := $(ECO_SYNTH_DIR)
 $(ECO_SYNTH_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
-$(ECO_SYNTH_NETLIST): private FUNC_SDC := $(ECO_FUNC_SDC)
-$(ECO_SYNTH_NETLIST): $(ECO_DIR)/rtl.stamp $(call eco-settings,ECO_SYNTH_SDC) $(SYNTH_CONFIG) $(ECO_FUNC_SDC) $(FUNC_SDC) \
+$(ECO_SYNTH_NETLIST): private SYNTH_SDC := $(ECO_SYNTHESIS_SDC)
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/rtl.stamp $(call eco-settings,ECO_SYNTH_SDC) $(SYNTH_CONFIG) $(ECO_SYNTHESIS_SDC) $(FUNC_SDC) \
   $(COMMON_SDC) $(MACRO_LIBS) $(BANK_LEF) tools/synth.tcl
 	$(run-synthesis)
 
