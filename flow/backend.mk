@@ -57,9 +57,9 @@ export ROUTE_SETUP_MARGIN = 0.15
 # Slew and capacitance margin of the repairs on global routes, in percent
 export ROUTE_SLEW_MARGIN = 20
 # Setup margin of the sizing on routed wires, ns
-# Sign-off read setup at ss 0.23 ns above this stage's extraction on
-# release 1.1 (+0.711 against +0.479 ns), and release 1.3 aims at +0.6 ns.
-export ROUTED_SETUP_MARGIN ?= 0.45
+# Release 1.3 aims at +0.6 ns at sign-off, which read +0.585 ns where this
+# stage's extraction read +0.503 ns with a margin of 0.45 ns.
+export ROUTED_SETUP_MARGIN ?= 0.6
 # Slew that the repair on routed wires aims at, ns (the SDC allows 0.5)
 export ECO_MAX_SLEW = 0.45
 # Hold margin of the repair on routed wires, ns
@@ -90,7 +90,7 @@ PYTHON_EXE ?= python3
 
 cts: $(PNR_DIR)/6_cts.odb
 route: $(PNR_DIR)/7_route.odb
-eco: $(PNR_DIR)/7_eco2.odb
+eco: $(PNR_DIR)/7_eco3.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
@@ -100,15 +100,20 @@ $(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/clock_trunk.tcl flow/clock_trees.tcl flo
 $(PNR_DIR)/7_route.odb: flow/route.tcl flow/backend_common.tcl $(PNR_DIR)/6_cts.odb
 	$(call pnr_stage,7_route,route)
 
-# Two passes of repair on the routed wires, each in a session of its own
+# Three passes of repair on the routed wires, each in a session of its own
+# A net that a pass splits can leave its driver's new wire over the limit,
+# which the next pass mends.
 $(PNR_DIR)/7_eco1.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_route.odb
 	$(call pnr_stage,7_eco1,eco,ECO_PASS=1)
 
 $(PNR_DIR)/7_eco2.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco1.odb
 	$(call pnr_stage,7_eco2,eco,ECO_PASS=2)
 
+$(PNR_DIR)/7_eco3.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco2.odb
+	$(call pnr_stage,7_eco3,eco,ECO_PASS=3)
+
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: flow/finish.tcl flow/backend_common.tcl \
-  $(PNR_DIR)/7_eco2.odb
+  $(PNR_DIR)/7_eco3.odb
 	$(call pnr_stage,8_finish,finish)
 
 # Merge the cells' and banks' layouts into the routed design
@@ -227,12 +232,12 @@ views-commit: views
 # pin shape moved by one track, which must fail.
 PINS_REFERENCE_DIR := views/1.1
 PINS_BAD_LEF := build/check_pins/acm_backend_moved_pin.lef
+PINS_BAD_EDIT := 0,/RECT  1180.06 1574.39 1180.2 1574.88/s//RECT  1180.52 1574.39 1180.66 1574.88/
 
 .PHONY: check-pins
 check-pins: scripts/compare_pins.py $(VIEW_DIR)/acm_backend.lef $(VIEW_DIR)/acm_backend_pins.csv
 	@mkdir -p $(dir $(PINS_BAD_LEF))
-	$(if $(BAD),sed '0,/RECT  1180.06 1574.39 1180.2 1574.88/s//RECT  1180.52 1574.39 1180.66 1574.88/' \
-	  $(VIEW_DIR)/acm_backend.lef > $(PINS_BAD_LEF))
+	$(if $(BAD),sed '$(PINS_BAD_EDIT)' $(VIEW_DIR)/acm_backend.lef > $(PINS_BAD_LEF))
 	python3 scripts/compare_pins.py --lef $(if $(BAD),$(PINS_BAD_LEF),$(VIEW_DIR)/acm_backend.lef) \
 	  --reference-lef $(PINS_REFERENCE_DIR)/acm_backend.lef \
 	  --order $(VIEW_DIR)/acm_backend_pins.csv --reference-order $(PINS_REFERENCE_DIR)/acm_backend_pins.csv
