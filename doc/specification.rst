@@ -715,7 +715,10 @@ and the cause of the excess are in runs/ (First synthesis and the choice of
 K). After the timing fixes, the cheaper LLR scaling and the shared table
 select, the netlist had 70,229 cells and 14,972 registers. With and2_0
 barred from synthesis and layout for a layout rule (npc.2), it has 70,214
-cells and the same registers.
+cells and the same registers. The merged counter write-back of release 1.3,
+synthesized with the counters' cones bounded to 6.5 ns
+(constraints/acm_backend_synthesis.sdc), brings it to 70,818 cells and
+14,974 registers.
 
 Utilization is the standard-cell area (logic, scan flops, clock gates and
 taps, no fill or decap) over the core area less the macros and their halos.
@@ -803,6 +806,193 @@ copy, not the select. Release 1.0 left the table to the placer, which
 ordered it by bit and spread each entry's flops over 2,023 um of the strip,
 so its gates needed 2,267 buffers; now they need 580 (runs/, Clock trees of
 release 1.1).
+
+Spare cells
+-----------
+
+The layout carries a field of spare cells, so that a late change to a block
+that is already in the chip can be made in the metal layers alone. The
+field is laid down by a placement stage of its own (flow/spares.tcl), after
+global placement, scan stitching and repair and before legalization, and
+every later stage keeps it.
+
+Each cluster holds one tie cell and 13 spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Name
+     - Typical use
+   * - ``conb_1``
+     - 1
+     - ``tie1``
+     - LO ties every spare input, HI the flops' RESET_B and SET_B
+   * - ``inv_2``
+     - 2
+     - ``inv1``, ``inv2``
+     - an inverted term
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - ``nand1``, ``nand2``, ``nor1``, ``nor2``
+     - a missing term
+   * - ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - ``aoi1``, ``oai1``
+     - a term with a qualifier
+   * - ``xor2_2``
+     - 1
+     - ``xor1``
+     - one bit of a compare
+   * - ``mux2_2``
+     - 1
+     - ``mux1``
+     - a selection
+   * - ``buf_4``
+     - 1
+     - ``buf1``
+     - a drive or slew fix
+   * - ``sdfrtp_1``, ``sdfstp_1``
+     - 1 each
+     - ``dffr1``, ``dffs1``
+     - a bit of state with the design's asynchronous reset or set
+
+A cluster is 56.58 um of row, laid in two rows of about 30 um, and 153.9 um2.
+Its cells are named ``spare_<column>_<row>_<member>``, where column and row
+number the cluster's place in the grid from the south-west, and its tie nets
+``spare_<column>_<row>_low`` and ``spare_<column>_<row>_high``. Every gate
+input and the flops' D, SCD and SCE are on the low net, RESET_B and SET_B on
+the high net, and every output is open.
+
+Grid
+~~~~
+
+The clusters stand on a grid that the stage computes from the rows, the
+banks and the ring table's band, never from typed coordinates. Along each
+span of rows the points are at most 150 um apart (``SPARE_PITCH``), as few as
+keep both end margins within 90 um (``SPARE_MARGIN``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Points
+   * - channel
+     - 48
+     - 16 columns 145.6 um apart by 3 rows 150 um apart
+   * - AXI strip
+     - 32
+     - the same 16 columns, on the two rows on each side of the ring table's
+       band, whose entry columns fill the strip's middle 53 rows
+   * - bank gaps
+     - 18
+     - a column of 3, 132.5 um apart, in each of the six gaps
+   * - side columns
+     - 12
+     - a column of 3 in each of the four 75 um columns beside the bank rows
+   * - field
+     - 110
+     - 1,540 cells, 16,929 um2
+
+No cluster stands in a macro, a hard keep-out, a gap mouth or the table's
+band. In the channel a cell in a corner between four clusters lies 73 um
+across and 79 um along from the nearest point, and a member stands within
+15 um of its cluster's centre, so every placed cell is within about 167 um
+of a spare of each type.
+
+Clocking
+~~~~~~~~
+
+Before the clock trees are built, each spare flop's CLK is on its region's
+clock port net: axi_clk for the strip's 64 flops and clk for the other 156.
+The tree builder therefore builds and balances the trees with them as
+sinks, each on an ungated leaf, and their clock power counts in the block's.
+Their other inputs are constant, so no data path starts or ends at them.
+
+Keeping the field
+~~~~~~~~~~~~~~~~~
+
+The spare gates and tie cells are ``dont_touch``, so no repair sizes,
+buffers or removes them. The spare flops are not, because a ``dont_touch``
+flop stops the tree builder; no repair touches them either, since no timed
+path reaches their data pins. The clusters stand fixed through the first
+legalization, so that the logic moves out of their way, and are freed for
+the later ones. Each stage from placement to the final database counts the
+clusters and fails if one has lost a member or a member has left its tie
+nets or clock. The scan chains are stitched before the field exists, and no
+spare flop is ever on a chain.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change picks the nearest spare of the type it needs from the
+spare list (views/1.3/acm_backend_spares.csv: name, cell, x, y and cluster,
+x and y at the cell's lower-left corner in um). It takes the spare's inputs
+off the tie nets and wires them, and its output, in the routing layers
+alone. A spare flop keeps its clock. It takes its reset from the nearest
+register on the same reset net, by RESET_B or SET_B, and stays off the scan
+chains with SCE and SCD on the tie unless the change stitches it. The change
+lists every spare that it uses, with the pins that it moves, because the
+sign-off's frozen check must hold every other cell, and the base layers, as
+they stand.
+
+Checks
+~~~~~~
+
+Three of the project's own checks cover the field.
+
+The floorplan check (``make check_floorplan``) reads the placed design and
+the scan shift run (``make scan-shift``) a placed or final netlist. Both
+count the spare flops apart from the scan flops, and each fails when a chain
+passes through a spare flop or a spare flop's SCE or SCD is off its own
+cluster's LO net. The floorplan check also fails when scan_en reaches a
+spare flop. The scan shift run fails unless the flops that the chains shift
+equal the scan flops without the spares, and prints both counts.
+
+The field measurement (``make spare-field``) reads the final database,
+writes build/pnr/reports/spare_field.rpt and the spare list, and fails on
+any breach of these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - clusters
+     - every cluster holds exactly its 14 cells, by name and master, all
+       placed
+   * - inputs
+     - every gate input and the flops' D, SCD and SCE on the cluster's low
+       net, driven by LO; RESET_B and SET_B on its high net, driven by HI;
+       the tie nets reach no cell outside the cluster
+   * - outputs
+     - no spare output has a load
+   * - ``dont_touch``
+     - on every spare gate and tie cell
+   * - clock
+     - each spare flop's CLK reaches its region's clock port through buffers
+       and an even number of inverters alone, never a clock gate
+   * - scan
+     - no spare flop's Q drives an SCD pin
+   * - coverage
+     - from every placed standard cell other than taps, fill and decap, the
+       gaps included, the nearest spare of each of the 11 spare cells lies
+       at most 175 um away, as the Manhattan distance between cell centres
+   * - size
+     - spares at most 3% of the design's cells and 2% of their area, the
+       design's cells being every standard cell other than taps, fill and
+       decap
+
+Each check is seen to fail on a bad input. ``make spare-scan-bad-inputs``,
+which CI runs, passes only if the floorplan check and the scan shift run
+fail on a placed copy with a spare flop stitched into a chain and on one
+with a spare flop's SCE on scan_en. ``make spare-bad-inputs`` adds the
+field measurement without the cluster whose loss opens the largest hole
+(``BAD=1``, or ``BAD=spare_<column>_<row>`` for one that you name) and on a
+copy with eleven faults planted in eight clusters and both share limits cut
+to 1% (``BAD=faults``). ``make signoff`` runs both.
 
 Functional ECO
 --------------
