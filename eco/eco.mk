@@ -247,7 +247,7 @@ $(ECO_PNR_DIR)/final.gds: scripts/merge_gds.py $(ECO_PNR_DIR)/final.def
 # Views and corner reports of the ECO's layout
 # The release's rules run on the ECO's folder, which holds no earlier stage
 # of the release's flow, so the final database is taken as it stands there.
-ECO_SUBMAKE = $(MAKE) PNR_DIR=$(ECO_PNR_DIR) ECO_VIEWS_ONLY=1 -o $(ECO_PNR_DIR)/7_eco3.odb
+ECO_SUBMAKE = $(MAKE) PNR_DIR=$(ECO_PNR_DIR) ECO_VIEWS_ONLY=1 -o $(ECO_PNR_DIR)/7_eco4.odb
 
 eco-views: $(ECO_PNR_DIR)/final.gds
 	$(ECO_SUBMAKE) views

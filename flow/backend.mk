@@ -90,7 +90,7 @@ PYTHON_EXE ?= python3
 
 cts: $(PNR_DIR)/6_cts.odb
 route: $(PNR_DIR)/7_route.odb
-eco: $(PNR_DIR)/7_eco3.odb
+eco: $(PNR_DIR)/7_eco4.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
@@ -100,7 +100,7 @@ $(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/clock_trunk.tcl flow/clock_trees.tcl flo
 $(PNR_DIR)/7_route.odb: flow/route.tcl flow/backend_common.tcl $(PNR_DIR)/6_cts.odb
 	$(call pnr_stage,7_route,route)
 
-# Three passes of repair on the routed wires, each in a session of its own
+# Four passes of repair on the routed wires, each in a session of its own
 # A net that a pass splits can leave its driver's new wire over the limit,
 # which the next pass mends.
 $(PNR_DIR)/7_eco1.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_route.odb
@@ -112,8 +112,11 @@ $(PNR_DIR)/7_eco2.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco1.od
 $(PNR_DIR)/7_eco3.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco2.odb
 	$(call pnr_stage,7_eco3,eco,ECO_PASS=3)
 
+$(PNR_DIR)/7_eco4.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco3.odb
+	$(call pnr_stage,7_eco4,eco,ECO_PASS=4)
+
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: flow/finish.tcl flow/backend_common.tcl \
-  $(PNR_DIR)/7_eco3.odb
+  $(PNR_DIR)/7_eco4.odb
 	$(call pnr_stage,8_finish,finish)
 
 # Merge the cells' and banks' layouts into the routed design
@@ -288,7 +291,7 @@ signoff-base:
 	for step in "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)" \
 	    "$(MAKE) scan-shift NETLIST=$(PNR_DIR)/final.v" "$(MAKE) equiv-final" \
 	    "$(MAKE) xcheck-netlist" "$(MAKE) check_floorplan" "$(MAKE) check-views" "$(MAKE) spare-field" \
-	    "$(MAKE) spare-bad-inputs" "$(MAKE) check-pins"; do \
+	    "$(MAKE) spare-bad-inputs" "$(MAKE) spare-clock-power" "$(MAKE) check-pins"; do \
 	  echo "signoff: $$step"; \
 	  if ! $$step; then echo "signoff: FAILED $$step"; status=1; fi; \
 	done; \
