@@ -79,3 +79,13 @@ spare-scan-bad-inputs:
 spare-bad-inputs: spare-scan-bad-inputs
 	$(call expect-failure,spare-field BAD=1,field_cluster,'FAIL')
 	$(call expect-failure,spare-field BAD=faults,field_faults,'FAIL')
+
+# Clock power of the spare flops, from a sign-off run's power of each instance
+SPARE_POWER_TABLE ?= build/signoff/full/power/instances.tsv
+
+.PHONY: spare-clock-power
+spare-clock-power: scripts/spare_clock_power.tcl $(PNR_DIR)/final.odb
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	SPARE_POWER_ODB=$(PNR_DIR)/final.odb SPARE_POWER_TABLE=$(SPARE_POWER_TABLE) \
+	  bash -o pipefail -c '$(PNR) scripts/spare_clock_power.tcl 2>&1 | tee $(LOG_DIR)/12_spare_clock_power.log'
+	grep '^spare_clock_power:' $(LOG_DIR)/12_spare_clock_power.log > $(REPORTS_DIR)/spare_clock_power.rpt
