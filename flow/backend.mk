@@ -55,6 +55,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # Setup margin of the repair on global routes
 export ROUTE_SETUP_MARGIN = 0.15
 # Slew and capacitance margin of the repairs on global routes, in percent
+# At 35% the repairs' buffers took setup at ss from +0.60 to -0.30 ns.
 export ROUTE_SLEW_MARGIN = 20
 # Setup margin of the sizing on routed wires, ns
 # Release 1.3 aims at +0.6 ns at sign-off, which read +0.585 ns where this

@@ -83,6 +83,24 @@ proc next_size {master} {
   return ""
 }
 
+# Routed length of a net over the half perimeter of its pins
+proc detour_ratio {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 20 * [$::block getDbUnitsPerMicron]}]
+  return [expr {[$wire getLength] / double($span)}]
+}
+
 # Split a net whose driver has no larger size
 # The loads farther than the median from the driver move to a buffer half
 # way between the driver and their centre, so that each of the two drivers
@@ -156,6 +174,30 @@ if {[llength $pins] > 0 || $setup_short} {
   }
   global_route -start_incremental
 
+  # Size the gates of the paths short of the setup margin
+  # This comes ahead of the slew repair, because a gate sized up for setup
+  # loads its driver, and sized after the slew repair it left five pins over
+  # the limit at sign-off.
+  # The routed clock trees keep more skew than their estimates, so the
+  # margin is set above what the route stage kept. Sizing alone leaves the
+  # wires and pins as they stand. The registers keep their sizes, because a
+  # larger flop loads its clock leaf, and sized flops took one leaf to
+  # 150.9 ps at tt against the 150 ps limit.
+  if {$setup_short} {
+    set registers {}
+    foreach register [all_registers -cells] {
+      if {![[$block findInst [get_full_name $register]] isDoNotTouch]} {
+        lappend registers $register
+      }
+    }
+    set_dont_touch $registers
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap \
+      -setup_margin $::env(ROUTED_SETUP_MARGIN)
+    unset_dont_touch $registers
+    report_corner_slack "eco $pass: setup sized" $reports/$output.rpt
+    set pins [limit_violators]
+  }
+
   # Size up the drivers, then split the nets whose drivers have no larger size
   # Sizing leaves the wires as they are, so their extracted values still
   # hold and the limits are read again after each round. A buffer changes
@@ -183,7 +225,12 @@ if {[llength $pins] > 0 || $setup_short} {
       break
     }
   }
+  # A net whose route runs far beyond its pins is routed again instead
+  # The south banks' write data nets run along the congested channel edge,
+  # where an incremental route took a 1.5 mm detour between two cells 56 um
+  # apart, and each split there only made another such detour.
   set split 0
+  set detours [dict create]
   set done [dict create]
   foreach pin $pins {
     set inst [pin_driver $pin]
@@ -191,22 +238,16 @@ if {[llength $pins] > 0 || $setup_short} {
       continue
     }
     dict set done [$inst getName] 1
-    if {[next_size [[$inst getMaster] getName]] eq "" && [split_net $inst $split]} {
+    set net [[$inst getFirstOutput] getNet]
+    if {[detour_ratio $net] > 3.0} {
+      dict set detours [$net getName] $net
+    } elseif {[next_size [[$inst getMaster] getName]] eq "" && [split_net $inst $split]} {
       incr split
     }
   }
-  write_line "eco $pass: $sized drivers sized up in [expr {$round - 1}] rounds, $split nets split by a buffer"
+  write_line "eco $pass: $sized drivers sized up in [expr {$round - 1}] rounds, $split nets split by a buffer,\
+    [dict size $detours] detoured nets to route again"
 
-  # Size the cells of the paths short of the setup margin
-  # The extracted wires read about 0.2 ns slower than sign-off's at ss, and
-  # the routed clock trees keep more skew than their estimates, so the
-  # margin is set above what the route stage kept. Sizing alone leaves the
-  # wires and pins as they stand.
-  if {$setup_short} {
-    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap \
-      -setup_margin $::env(ROUTED_SETUP_MARGIN)
-    report_corner_slack "eco $pass: setup sized" $reports/$output.rpt
-  }
 
   # Repair hold again
   # A buffer that splits a clock net delays the registers behind it, and the
@@ -249,6 +290,7 @@ if {[llength $pins] > 0 || $setup_short} {
       }
     }
   }
+  set touched [dict merge $touched $detours]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
