@@ -70,6 +70,13 @@ proc pin_driver {pin} {
   return NULL
 }
 
+# The net of a pin
+proc pin_net {pin} {
+  set cut [string last / $pin]
+  set inst [$::block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  return [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+}
+
 # The next drive strength of a cell's own function, or nothing
 proc next_size {master} {
   if {![regexp {^(sky130_fd_sc_hd__.+_)(\d+)$} $master -> family size]} {
@@ -105,10 +112,9 @@ proc detour_ratio {net} {
 # The loads farther than the median from the driver move to a buffer half
 # way between the driver and their centre, so that each of the two drivers
 # sees about half the wire.
-proc split_net {inst tag} {
+proc split_net {inst net tag} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} {
       lassign [$iterm getAvgXY] found dx dy
     }
   }
@@ -174,6 +180,17 @@ if {[llength $pins] > 0 || $setup_short} {
   }
   global_route -start_incremental
 
+  # Hold the banks' read registers where they stand
+  # They stand beside their banks' output pins. The second pass moved one
+  # 87 um away, which left the bank's output over its capacitance limit.
+  set read_registers {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_frame_buffer.g_read*} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend read_registers $inst
+    }
+  }
+
   # Size the gates of the paths short of the setup margin
   # This comes ahead of the slew repair, because a gate sized up for setup
   # loads its driver, and sized after the slew repair it left five pins over
@@ -228,20 +245,22 @@ if {[llength $pins] > 0 || $setup_short} {
   # A net whose route runs far beyond its pins is routed again instead
   # The south banks' write data nets run along the congested channel edge,
   # where an incremental route took a 1.5 mm detour between two cells 56 um
-  # apart, and each split there only made another such detour.
+  # apart, and each split there only made another such detour. A bank's
+  # output net, whose read register stands beside the pin, is routed again
+  # too, since only a detour takes it over its capacitance limit.
   set split 0
   set detours [dict create]
   set done [dict create]
   foreach pin $pins {
     set inst [pin_driver $pin]
-    if {$inst eq "NULL" || [dict exists $done [$inst getName]]} {
+    set net [pin_net $pin]
+    if {$inst eq "NULL" || [dict exists $done [$net getName]]} {
       continue
     }
-    dict set done [$inst getName] 1
-    set net [[$inst getFirstOutput] getNet]
-    if {[detour_ratio $net] > 3.0} {
+    dict set done [$net getName] 1
+    if {[detour_ratio $net] > 3.0 || [[$inst getMaster] isBlock]} {
       dict set detours [$net getName] $net
-    } elseif {[next_size [[$inst getMaster] getName]] eq "" && [split_net $inst $split]} {
+    } elseif {[next_size [[$inst getMaster] getName]] eq "" && [split_net $inst $net $split]} {
       incr split
     }
   }
@@ -274,6 +293,9 @@ if {[llength $pins] > 0 || $setup_short} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  foreach inst $read_registers {
+    $inst setPlacementStatus PLACED
+  }
 
   # Unroute every net whose cells were added, moved or changed
   set touched [dict create]
