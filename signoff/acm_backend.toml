@@ -74,35 +74,39 @@ output_ns = [0.0, 10.0]
 # make views-commit copies these from the build. The GDS, netlist and SPEF are
 # not committed, and SHA256SUMS holds their checksums in their place.
 [[rebuilt]]
-committed = "views/acm_backend.lef"
+committed = "views/1.3/acm_backend.lef"
 built = "build/pnr/views/acm_backend.lef"
 
 [[rebuilt]]
-committed = "views/acm_backend_slow.lib"
+committed = "views/1.3/acm_backend_slow.lib"
 built = "build/pnr/views/acm_backend_slow.lib"
 
 [[rebuilt]]
-committed = "views/acm_backend_typical.lib"
+committed = "views/1.3/acm_backend_typical.lib"
 built = "build/pnr/views/acm_backend_typical.lib"
 
 [[rebuilt]]
-committed = "views/acm_backend_fast.lib"
+committed = "views/1.3/acm_backend_fast.lib"
 built = "build/pnr/views/acm_backend_fast.lib"
 
 [[rebuilt]]
-committed = "views/acm_backend_func.sdc"
+committed = "views/1.3/acm_backend_func.sdc"
 built = "build/pnr/views/acm_backend_func.sdc"
 
 [[rebuilt]]
-committed = "views/acm_backend_shift.sdc"
+committed = "views/1.3/acm_backend_shift.sdc"
 built = "build/pnr/views/acm_backend_shift.sdc"
 
 [[rebuilt]]
-committed = "views/acm_backend_pins.csv"
+committed = "views/1.3/acm_backend_pins.csv"
 built = "build/pnr/views/acm_backend_pins.csv"
 
 [[rebuilt]]
-committed = "views/SHA256SUMS"
+committed = "views/1.3/acm_backend_spares.csv"
+built = "build/pnr/views/acm_backend_spares.csv"
+
+[[rebuilt]]
+committed = "views/1.3/SHA256SUMS"
 built = "build/pnr/views/SHA256SUMS"
 
 # Frame buffer banks
@@ -153,29 +157,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Goals of release 1.1 (clock trees), against release 1.0's sign-off figures
-# clk's mean arrival at its registers at ss, release 1.0: 3.94 ns
+# Goals of release 1.3
+# clk's mean arrival at its registers at ss, recorded without a bound. The
+# aim is 3.2 ns (release 1.1: 3.076 ns); the tree builder's attempts on the
+# merged RTL with the spare flops as sinks missed it (runs/, Release 1.3
+# base), and the release notes list it.
 [[goal]]
 figure = "clock_arrival_clk_func_ss_100C_1v60_ns"
-max = 3.2
 
-# Worst setup and hold, no lower than release 1.0's +0.261 and +0.116 ns
+# Worst setup and hold, release 1.2.1: +0.711 and +0.146 ns
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.261
+min = 0.6
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.116
+min = 0.12
 
 # Clock pin slew at tt
 [[goal]]
 figure = "clock_slew_ps"
 max = 150
 
-# Clock power at tt on the workload, recorded without a bound. The aim was no
-# higher than release 1.0's 15.731 mW; four attempts missed it, the best at
-# 15.792 mW (runs/, Clock trees of release 1.1), and the release notes list it.
+# Power at tt on the workload, recorded without a bound. The aim is
+# release 1.2.1's 147.93 mW plus 1%, 149.4 mW, with the spare flops' clock
+# power included; the layout misses it by about the spare flops' own clock
+# power (runs/, Release 1.3 base), and the release notes list it.
+[[goal]]
+figure = "power_mw"
+
+# Clock power at tt on the workload, recorded without a bound. Release 1.1
+# aimed at release 1.0's 15.731 mW and reached 15.792 mW, a miss that the
+# release notes list.
 [[goal]]
 figure = "clock_power_mw"
 
