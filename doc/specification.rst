@@ -545,6 +545,13 @@ floorplan and the 150 ps clock pin slew limit at tt:
    * - leaf sizing
      - each leaf as small as its pins' slew allows, then the trees evened out
      - A cluster of a few flops or clock gates needs no clkbuf_16.
+   * - strip branch (release 1.3)
+     - clk's registers in the strip behind a clkbuf_16 beside the pin
+     - The merged write-back spreads the status registers' 253 clk flops
+       over the strip's whole width. On the port net the builder fed them
+       from the channel, back up through the gaps, and clk came 4.45 ns
+       after its pin at the clock tree stage; on a branch of their own the
+       builder balances them with the channel's tree (about 3.0 to 3.2 ns).
 
 Release 1.0 left the leaf driver to the builder, which on the entry
 placement drove 383 of clk's leaves with clkbuf_8 at about 15 pins each and
@@ -552,7 +559,9 @@ made 559 leaves instead of about 340, one or two levels more. The
 designed trunk of release 1.0 was measured again with these settings and
 lost (runs/, Clock trees of release 1.1).
 
-On the routed layout clk has 426 buffers (339 leaves) and axi_clk 647, of
+In release 1.3 the 220 spare flops are sinks of both trees as well (Spare
+cells), and the figures of its routed trees are in runs/, Release 1.3 base.
+On release 1.1's routed layout clk has 426 buffers (339 leaves) and axi_clk 647, of
 which 580 stand under the ring table's 128 gates: four under 89 of them,
 five to seven under the rest. The
 two trees meet at the crossings: the registers at the two ends of every path
