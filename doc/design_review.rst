@@ -485,3 +485,83 @@ a spliced netlist.
        the inputs; make stops if the start configuration's ``files.synth``
        is not the release's synthesized netlist, so a change of start is
        seen.
+
+Release 1.3 base plan
+---------------------
+
+The plan for release 1.3 was read against the requirements, the plan, the
+locked limits, the sign-off command's notes on frozen cells, spares and
+scan, and release 1.2.1's flow, scan checks, ECO make rules, CI and run
+records, for faults in normal operation, at limits and mode changes, and
+against the budgets. runs/, Release 1.3 base, gives each point's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - About 180 spare scan flops break the project's scan checks. Made
+       before stitching, the stitcher traces their clock to the tie and
+       stops; made after it, the floorplan check finds them on no chain and
+       short of scan_en, and the scan shift run counts the chains short of
+       the scan flops.
+     - serious
+     - The spare stage runs after global placement, stitching and repair
+       and before legalization (flow/spares.tcl, its own database). The
+       floorplan check and the scan shift run count ``spare_`` flops apart
+       and require each off every chain with SCE and SCD on its tie.
+     - On the final layout both pass: 14,974 chained flops and 220 spare
+       flops apart. ``make spare-scan-bad-inputs``, in CI, sees both fail on
+       a spare stitched into chain 15 ("runs through spare flop",
+       "SCAN SHIFT FAIL") and on a spare's SCE on scan_en.
+   * - G2
+     - A grid that leaves out the bank gaps leaves their pin drivers, taps
+       and clk's drop 200 to 450 um from a spare, so 175 um fails by
+       construction.
+     - serious
+     - A column of three clusters stands in each gap, and in each side
+       column beside the bank rows; coverage is measured over every placed
+       cell, the gaps included.
+     - ``make spare-field`` on the final database: largest distance 166.3 um
+       (buf_4, from a clock buffer on the west core edge); every type within
+       175 um. Without the strip's north-west cluster (``BAD=1``) it fails
+       at up to 272.6 um.
+   * - G3
+     - A spare flop with its clock tied cannot be clocked by a metal-only
+       change, and one hung on a leaf later breaks the slew limit. Strip
+       flops run on axi_clk.
+     - serious
+     - Each spare flop's CLK is on its region's clock port net before the
+       trees are built (axi_clk in the strip, clk elsewhere), so the builder
+       sizes and balances them as sinks of ungated leaves.
+     - The field measurement traces all 220 to their port through buffers
+       alone; the record run's clocks check passes with them as sinks (clock
+       pin slew 146.8 ps at tt). Their clock power on the workload is
+       1.082 mW of the block's 150.35 mW (``make spare-clock-power``).
+   * - G4
+     - ``sdfxtp_1`` has no reset or set, while the design's control
+       registers reset asynchronously, so the field could not have made the
+       very change that release 1.3 merges.
+     - serious
+     - Each cluster holds an ``sdfrtp_1`` and an ``sdfstp_1`` with RESET_B
+       and SET_B tied high.
+     - The field measurement by cell type: 110 of each.
+   * - G5
+     - With the write-back in the sources, the ECO's patches no longer
+       apply, so CI's ECO steps and the ECO's sign-off fail on the merge.
+       The lock holds the merged bench, so sign-off runs at the tags of
+       releases 1.1 and 1.2.1 fail their lock check.
+     - serious
+     - The merge lands with the ECO's steps out of CI and ``make signoff``.
+       The ECO configuration leaves the working tree, and the ECO scripts
+       that a later ECO needs take their inputs from settings, with a test
+       ECO that CI runs. Releases 1.1 and 1.2.1 stand on their recorded
+       release runs.
+     - The merge landing ``c9c426a``: ``signoff run --only lock,design,bench``
+       3 of 3 checks, bench 15 of 15 (latency 33 cycles, demap 1,024, no
+       frame lost); CI 14 of 14 steps in 9 min 38 s.

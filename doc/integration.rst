@@ -413,6 +413,33 @@ than a select ahead of a single register would. The first LLR leaves at
 cycle 33, within the 44 that the requirements allow, so 11 cycles of margin
 remain.
 
+Release 1.3
+-----------
+
+Release 1.3 replaces release 1.2.1 with a layout made again from synthesis.
+The outline, the die, the pins with their shapes, layers and order, the
+banks, the power grid's supply pins and the shift mode are release 1.1's
+(``make check-pins`` compares the LEF and the pin order file with
+views/1.1/), so the block drops into the chip's floorplan unchanged. The
+register map and the counter write-back are release 1.2's. Every cell
+inside has moved, so the timing models in views/1.3/ are new: re-time every
+port and both clocks' insertion on them, at each corner, before you take
+release 1.3 in place of 1.2.1.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched again on the new placement: 16 chains, 14,974
+flops, seven on axi_clk in the strip (976 or 977 flops) and nine on clk (904 or 905), the longest 977 flops. The 220 spare flops are on no chain.
+
+Spare cells
+~~~~~~~~~~~
+
+views/1.3/acm_backend_spares.csv lists the 1,540 spare cells with their
+cells, places and clusters. A metal-only change to the block uses them as
+the specification (Spare cells) describes, and comes back to the chip as a
+new release of the block with the same base layers.
+
 Release 1.2
 -----------
 

@@ -726,7 +726,7 @@ select, the netlist had 70,229 cells and 14,972 registers. With and2_0
 barred from synthesis and layout for a layout rule (npc.2), it has 70,214
 cells and the same registers. The merged counter write-back of release 1.3,
 synthesized with the counters' cones bounded to 6.5 ns
-(constraints/acm_backend_synthesis.sdc), brings it to 70,818 cells and
+(constraints/acm_backend_synthesis.sdc), brings it to 70,810 cells and
 14,974 registers.
 
 Utilization is the standard-cell area (logic, scan flops, clock gates and

@@ -268,6 +268,29 @@ the last row.
      - n/a
      - 0 router, 0 DRC with density
      - 956 cells added, 184 removed
+   * - release 1.3, merged RTL with the spare field, as planned
+       (:doc:`release_1_3`)
+     - working tree
+     - route, global routes repaired
+     - -2.102 (ss)
+     - -68.695
+     - +0.102 at ff
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+   * - release 1.3, strip clk branch, counters bounded, routed wires sized
+       in four passes, record sign-off (:doc:`release_1_3`,
+       :doc:`signoff_excerpts`)
+     - ``6635c3e``
+     - sign-off
+     - +0.805 (sign-off, ss)
+     - 0.000
+     - +0.177 at ff
+     - 18,845 placed (15 gap tiles); 2,965 after the trees
+     - 15 (34 tracks)
+     - 0 router, 0 DRC with density
+     - 1,035,458
 
 The ECO rows' area column gives the patch's own cells; the ECO starts from
 release 1.1's final database and runs no global route of the whole design.
@@ -279,14 +302,15 @@ patch's repair buffers cyan and the two added flops green.
 
 The pictures in runs/images are drawn by scripts/layout_maps.py (make
 layout_images): layout.png and congestion.png from the global route of the
-placed design, final.png from the final DEF, all of ``42e8037`` (release
-1.1). On that commit make layout_images stops at the global route's gap
+placed design of ``42e8037`` (release 1.1), final.png from the final DEF of
+release 1.3 (``6635c3e``), with the spare cells in red. On that commit make layout_images stops at the global route's gap
 check, which fails, so the two global route pictures were drawn by
 scripts/layout_maps.py from the DEF and report that the stage wrote before
 its check.
 signoff.csv is written by the sign-off command itself (``--record``): the
-rows of ``acm_backend`` with the figures of the run on ``42e8037`` (release
-1.1), which release 1.1's release run on ``f0255e6`` found equal, and the
-rows of ``acm_backend_eco`` with those of the run on ``1ae66c9`` (release
-1.2). Release 1.0's figures, from the run on ``c5ae738``,
+rows of ``acm_backend`` with the figures of release 1.3's record run on
+``6635c3e``, and the rows of ``acm_backend_eco`` with those of release
+1.2.1's record run on ``efdc8f0``, kept as that configuration's last
+record. Release 1.1's figures, from the run on ``42e8037``, are in the
+file's history. Release 1.0's figures, from the run on ``c5ae738``,
 are in the file's history.

@@ -2,19 +2,19 @@ name,figure,value
 acm_backend,bench_demap_cycles,1024
 acm_backend,bench_frames_lost,0
 acm_backend,bench_latency_cycles,33
-acm_backend,cell_area_um2,1.0188e+06
+acm_backend,cell_area_um2,1.03546e+06
 acm_backend,core_area_um2,3.61933e+06
 acm_backend,die_area_um2,3.70191e+06
-acm_backend,excepted_endpoints,2196
+acm_backend,excepted_endpoints,2200
 acm_backend,exceptions,8
-acm_backend,hold_slack_ns,0.145583
+acm_backend,hold_slack_ns,0.177467
 acm_backend,max_delays_ns,12.5
 acm_backend,period_ns,12.5
-acm_backend,power_mw,147.905
-acm_backend,setup_slack_ns,0.710828
-acm_backend,synth_cells,69474
-acm_backend,timed_endpoints,67918
-acm_backend,wire_length_um,4.66803e+06
+acm_backend,power_mw,150.35
+acm_backend,setup_slack_ns,0.804814
+acm_backend,synth_cells,70810
+acm_backend,timed_endpoints,67930
+acm_backend,wire_length_um,4.93782e+06
 acm_backend_eco,bench_demap_cycles,1024
 acm_backend_eco,bench_frames_lost,0
 acm_backend_eco,bench_latency_cycles,33

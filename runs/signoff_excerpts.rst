@@ -1,6 +1,52 @@
 Sign-off excerpts
 =================
 
+Release 1.3
+-----------
+
+Record run of ``acm_backend`` on ``6635c3e``: ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record``, which rebuilt synthesis, the layout and the views
+from the committed files and ran ``signoff run signoff/acm_backend.toml
+--record`` at 8 threads (62 minutes), then the own checks, 82 minutes in
+all. SIGNOFF PASS, 30 checks, goals 7 of 7, and runs/signoff.csv
+re-recorded::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 22 s
+   PASS  equiv        6 of 6 items passed, 301 s
+   PASS  electrical   19 of 19 items passed, 302 s
+   PASS  slack        45 of 45 items passed, 307 s
+   PASS  clocks       16 of 16 items passed, 563 s
+   PASS  gatesim      22 of 22 items passed, 704 s
+   PASS  power        4 of 4 items passed, 770 s
+   PASS  routing      6 of 6 items passed, 778 s
+   PASS  ir           2 of 2 items passed, 973 s
+   PASS  mutants      2 of 2 items passed, 1096 s
+   PASS  lvs          10 of 10 items passed, 1735 s
+   PASS  drc          3 of 3 items passed, 3091 s
+   PASS  rtl          7 of 7 items passed, 3694 s
+           note: not a full proof: 974 of 45522 compare points rest on 20000 random cycles
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS acm_backend: 30 passed; not applicable: frozen, levels, faults, record
+
+   setup_slack_ns 0.8048   hold_slack_ns 0.1775   clock_slew_ps 146.822
+   clock_arrival_clk_func_ss_100C_1v60_ns 3.3808   port_skew_ns 0.1514
+   power_mw 150.35   clock_power_mw 17.1419   ir_drop_pct 0.2417
+
+   SCAN SHIFT PASS: 16 chains, 14974 flops, 1177 cycles, 220 spare flops off the chains
+   Verdict: EQUIVALENT (exit 0)                                 (make equiv-final)
+   XCHECK PASS: 13 control outputs known in 464 checked cycles  (synthesized netlist)
+   check_floorplan: 220 spare flops kept apart, 0 of them on chains, 0 SCE or SCD pins off their tie
+   check_floorplan: pass
+   check_views: slow corner, 510 slacks compared, 40 untimed on both sides, largest difference -0.007 ns
+   spare_field: pass
+   spares: make spare-field BAD=1 failed as it must             (and the five other bad inputs)
+   spare_clock_power: spare flops' clock power 1.082 mW
+   compare_pins: PASS, pins, shapes, layers, order and die equal the reference
+
 Release 1.2.1
 -------------
 
