@@ -10,6 +10,9 @@ SIM_RUN = $(SIM_EXE) sim --threads $(THREADS)
 SIM_VERILATE = $(SIM_EXE) verilate
 LAYOUT_RUN = $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit
 
+# Layout tool's own steps, sourced by the flow's scripts
+export CLOCK_TREE_EVEN_HOOK := tools/hooks/even_clock_trees.tcl
+
 # Release line of the views
 # laypnr names itself and its release on the first line of every view it writes. The views drop
 # that line, so that a rebuild with another release still equals the committed views.
