@@ -95,7 +95,8 @@ eco: $(PNR_DIR)/7_eco4.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/clock_trunk.tcl flow/clock_trees.tcl flow/backend_common.tcl $(PNR_DIR)/4_place.odb
+$(PNR_DIR)/6_cts.odb: flow/cts.tcl flow/clock_trunk.tcl flow/clock_trees.tcl flow/backend_common.tcl $(CLOCK_TREE_EVEN_HOOK) \
+  $(PNR_DIR)/4_place.odb
 	$(call pnr_stage,6_cts,cts)
 
 $(PNR_DIR)/7_route.odb: flow/route.tcl flow/backend_common.tcl $(PNR_DIR)/6_cts.odb

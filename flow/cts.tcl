@@ -164,7 +164,10 @@ if {$::env(CTS_DOWNSIZE)} {
     dict incr sized $kept
   }
   puts "cts: leaf buffers by size after sizing to their loads: $sized"
-  repair_clock_tree
+  if {![info exists ::env(CLOCK_TREE_EVEN_HOOK)] || ![file exists $::env(CLOCK_TREE_EVEN_HOOK)]} {
+    error "cts: no step to even out the trees (CLOCK_TREE_EVEN_HOOK)"
+  }
+  source $::env(CLOCK_TREE_EVEN_HOOK)
   detailed_placement
   estimate_parasitics -placement
   report_corner_slack "cts: leaves sized" $reports/6_cts.rpt
