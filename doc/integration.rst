@@ -465,7 +465,8 @@ Register change
 
 FRAMES_DEMAPPED (0x404), FRAMES_ABORTED (0x408) and HEADER_ERRORS (0x40C)
 become read-write: a write subtracts its bits 15:0 from the counter, and its
-response comes one axi_clk cycle later than other writes. Software written
+response comes one axi_clk cycle later than a CONTROL write's, as a ring
+table write's does. Software written
 for release 1.1 that writes to these addresses must be checked, because the
 writes were ignored before. The interface specification gives the rule.
 

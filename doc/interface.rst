@@ -227,10 +227,11 @@ awready and wready high together for one cycle, once both awvalid and wvalid
 are high. bvalid follows and stays high until bready. A read is accepted with
 arready, and rvalid follows with the data and stays high until rready. A
 write and a read that are both waiting are taken one after the other, the
-write first. Every response is OKAY. wstrb is ignored: every write is a whole
-word. Reads of unmapped addresses return 0, and writes to read-only or
-unmapped addresses are ignored. A write to a frame counter is answered one
-axi_clk cycle later than other writes (see Counter write-back).
+write first. Every response is OKAY. wstrb and address bits 1:0 are ignored: every
+access is a whole word. Reads of unmapped addresses return 0, and writes to
+read-only or unmapped addresses are ignored. A write to a ring table entry or
+a frame counter is answered one axi_clk cycle later than other writes, and a
+held commit one cycle later still (see Ring table capture).
 
 Register map
 ~~~~~~~~~~~~
@@ -286,17 +287,21 @@ Register map
      - 0x800
      - [11:0] ring tracker factor i (i = 0 to 10), Q1.11
 
-Radii are unsigned Q2.10 in units of the pilot amplitude. A write to
-ENTRY_W0 goes to a staging register. A write to ENTRY_W1 commits the staged
-word 0 and word 1 together, and sets the entry's valid bit, on one axi_clk
-edge: the edge after the one that accepts the write, unless the commit is held
-(see Ring table capture). A read returns the committed entry, and 0 where the entry is not valid.
-A read returns the value from before any write that is accepted with it or
-after it. The counters and LAST_REPORT change in the cycle in which the report that
-they count appears at the status ports, and FACTOR at the latest 100 cycles
-after the frame's last LLR word. The counters, LAST_REPORT and FACTOR belong
-to the core domain: they follow core reset, and while the core is in reset they read as their reset
-values.
+Bits outside the fields read as 0. Radii are unsigned Q2.10 in units of
+the pilot amplitude. A write to any ENTRY_W0 goes to one staging register
+that every entry shares. A write to ENTRY_W1[m] commits the word last
+written to any ENTRY_W0 and word 1 together, and sets the entry's valid bit,
+on the axi_clk edge after the one at which the write handshake completes,
+unless the commit is held (see Ring table capture). A read returns the
+committed entry, and 0 where the entry is not valid.
+A read returns each register as it stands in the clk cycle before the edge
+at which the read handshake completes, so it gets the value from before any
+write that is accepted with it or after it. The counters and LAST_REPORT
+change in the cycle in which the report that they count appears at the
+status ports, and FACTOR after the frame's last LLR word, at the latest 100
+cycles after it. The counters, LAST_REPORT and FACTOR belong to the core
+domain: they follow core reset, and read as their reset values from the
+first clk edge after rst_n falls until the core leaves reset.
 
 Counter write-back
 ~~~~~~~~~~~~~~~~~~
@@ -306,7 +311,10 @@ HEADER_ERRORS subtracts the written bits 15:0 from that counter, modulo
 2^16; bits 31:16 are ignored. Release 1.1 ignores such writes and answers
 them OKAY. To measure over an interval, read a counter, and at the end of the
 interval read it again and write back the value read: the count then holds
-exactly the events that came after the read, and none is lost.
+exactly the events that came after the read, and none is lost. This holds
+when no core reset comes between the read and the write-back. After a core
+reset, read the counters again instead of writing back, because the reset
+clears them and the write would subtract from the new count.
 
 .. list-table::
    :header-rows: 1
@@ -322,9 +330,11 @@ exactly the events that came after the read, and none is lost.
      - no deduction and no response
    * - axi_rst_n asserted after the handshake completes
      - the deduction is made, and the response is lost to the reset
-   * - a write while the core is in reset, or whose deduction falls in the
-       first clk cycle after it
-     - accepted and answered, with no effect on the counters
+   * - a write while the core is in reset, or whose deduction falls on one
+       of the first four clk edges counted from the first edge that sees
+       rst_n high
+     - accepted and answered, with no effect on the counters (from the
+       fifth edge the deduction acts)
 
 The deduction acts on the second clk edge after the edge at which the
 handshake completes, one clk edge before bvalid rises, and the count never
@@ -362,4 +372,5 @@ After rst_n rises, the first symbol taken is the one at the input port at the
 third rising clk edge, counted from the first edge that sees rst_n high.
 A frame whose tuser came earlier is lost. After axi_rst_n rises, the slave's
 ready outputs are first high after the third rising axi_clk edge, so the
-first AXI handshake can complete at the fourth.
+first AXI handshake can complete at the fourth. A request that is already
+waiting gets its ready right after the third edge.

@@ -199,7 +199,7 @@ is m[5:0] = u* and m[6] = 1 where C(u*) < 0. The header is in error when
 (\|C(u*)\| >> 2) is below the HDR_MIN field of the control register.
 The decision is made 73 cycles after the input register takes header symbol
 63 and uses HDR_MIN as it stands in that cycle, so a CONTROL write that
-completes later applies from the next frame.
+completes on the decision edge or later applies from the next frame.
 
 Pilot estimate
 ~~~~~~~~~~~~~~
