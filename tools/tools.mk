@@ -165,3 +165,6 @@ comma := ,
 
 # Four-state reset check
 include tools/xcheck.mk
+
+# Reset edge check
+include tools/reset_edges.mk
