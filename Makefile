@@ -67,6 +67,12 @@ xcheck:
 xcheck-netlist: $(SYNTH_NETLIST)
 	$(call run-xcheck,netlist $(SYNTH_NETLIST))
 
+# Changes of the registers that the other clock domain reads, through each
+# reset alone. BAD=1 runs the RTL before the read resets, which must fail.
+.PHONY: reset-edges
+reset-edges:
+	$(call run-reset-edges,$(if $(BAD),bad,rtl))
+
 # Proofs that three surviving mutants change no output: group 1 of the
 # demapper never labels a candidate with bit 4, the header decoder reads its
 # correlation's sign only after a step, and LLR bit 1 always finds value 1 in

@@ -316,6 +316,7 @@ module acm_backend (
   frame_control u_frame_control (
     .clk          (clk),
     .rst_n        (core_reset_n),
+    .rst_read_n   (core_read_reset_n),
     .sym_valid    (sym_valid),
     .sym_index    (sym_index),
     .sym_tag      (sym_tag),

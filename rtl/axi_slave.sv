@@ -108,8 +108,10 @@ module axi_slave (
   assign tr_take = s_axi_arready & table_address;
 
   // Control register
-  always_ff @(posedge axi_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The header decoder reads it on clk, so it resets from the delayed AXI
+  // reset and changes only on an axi_clk edge.
+  always_ff @(posedge axi_clk or negedge rst_read_n) begin
+    if (!rst_read_n) begin
       hdr_min <= 16'h0400;
     end else if (write_accept & control_address) begin
       hdr_min <= write_data[15:0];

@@ -3,6 +3,7 @@
 module frame_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_read_n,
 
   // Symbol input
   input  logic        sym_valid,
@@ -70,10 +71,12 @@ module frame_control (
   logic        result_next;
 
   // Fetch the entry in two beats after symbol 320
+  // The ring table reads both flags on axi_clk, so they reset from the
+  // delayed core reset and clear on a clk edge.
   assign capture_start = sym_valid & (sym_index == 11'd320);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_read_n) begin
+    if (!rst_read_n) begin
       fetch_hold <= 1'b0;
       fetch_word <= 1'b0;
     end else begin

@@ -4,8 +4,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(model function synthesis no-512 equivalence-synth eco-reference four-state proofs placement eco-plan floorplan
-  scan-shift spare-scan-bad no-512-placed equivalence-placed early four-state-netlist)
+steps=(model function synthesis no-512 equivalence-synth eco-reference four-state reset-edges reset-edges-bad proofs
+  placement eco-plan floorplan scan-shift spare-scan-bad no-512-placed equivalence-placed early four-state-netlist)
 
 # Clear the results of an earlier run
 mkdir -p build/ci
@@ -48,6 +48,8 @@ eco=(make ECO_SETTINGS=tests/eco/settings.mk)
 step eco-reference "${eco[@]}" eco-registers-check eco-reference eco-reference-bad-inputs eco-prove-reference
 
 step four-state make xcheck
+step reset-edges make reset-edges
+step reset-edges-bad make reset-edges BAD=1
 step proofs make -j2 prove-labels prove-sign prove-pairs
 step placement make place
 step eco-plan "${eco[@]}" eco-plan
