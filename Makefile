@@ -19,7 +19,18 @@ SYNTH_SDC := constraints/acm_backend_synthesis.sdc
 SHIFT_SDC := constraints/acm_backend_shift.sdc
 COMMON_SDC := constraints/acm_backend_common.sdc
 SYNTH_DIR := build/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/acm_backend.v
+
+# Read resets
+# The layout is release 1.3's, made from the RTL before the read resets
+# (rtl/ with before.patch applied). The read resets move 18 register pins onto
+# the read reset signals, in the netlist of record by eco/apply_moves.py and
+# in the routed design by the pin move stage.
+BASE_RTL_PATCH := eco/read_resets/before.patch
+PIN_MOVES := eco/read_resets/moves.csv
+BASE_RTL_DIR := build/base_rtl
+BASE_RTL_FILES := $(addprefix $(BASE_RTL_DIR)/,$(RTL_FILES))
+SYNTH_BASE_NETLIST := $(SYNTH_DIR)/acm_backend.v
+SYNTH_NETLIST := $(SYNTH_DIR)/acm_backend_moved.v
 
 include platform.mk
 include tools/tools.mk
@@ -34,16 +45,38 @@ include eco/eco.mk
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_CONFIG) $(SYNTH_SDC) $(FUNC_SDC) $(COMMON_SDC) $(MACRO_LIBS) $(BANK_LEF) tools/synth.tcl
+# Copy the RTL before the read resets
+# The patch must apply exactly, with no offset or fuzz.
+$(BASE_RTL_DIR)/rtl.stamp: $(BASE_RTL_PATCH) $(RTL_FILES)
+	rm -rf $(BASE_RTL_DIR)
+	mkdir -p $(BASE_RTL_DIR)
+	cp --parents $(RTL_FILES) $(BASE_RTL_DIR)/
+	patch -p1 -F0 -N --no-backup-if-mismatch -d $(BASE_RTL_DIR) < $(BASE_RTL_PATCH) > $(BASE_RTL_DIR)/patch.log
+	cat $(BASE_RTL_DIR)/patch.log
+	! grep -q 'offset\|fuzz' $(BASE_RTL_DIR)/patch.log
+	touch $@
+
+$(SYNTH_BASE_NETLIST): private RTL_FILES := $(BASE_RTL_FILES)
+$(SYNTH_BASE_NETLIST): $(BASE_RTL_DIR)/rtl.stamp $(SYNTH_CONFIG) $(SYNTH_SDC) $(FUNC_SDC) $(COMMON_SDC) $(MACRO_LIBS) \
+  $(BANK_LEF) tools/synth.tcl
 	$(run-synthesis)
+
+# Move the read resets' pins in the synthesized and placed netlists
+$(SYNTH_NETLIST): eco/apply_moves.py eco/netlist.py $(PIN_MOVES) $(SYNTH_BASE_NETLIST)
+	python3 eco/apply_moves.py --moves $(PIN_MOVES) --netlist $(SYNTH_BASE_NETLIST) --out $@
+
+PLACED_MOVED_NETLIST := $(PNR_DIR)/4_place_moved.v
+
+$(PLACED_MOVED_NETLIST): eco/apply_moves.py eco/netlist.py $(PIN_MOVES) $(PLACED_NETLIST)
+	python3 eco/apply_moves.py --moves $(PIN_MOVES) --netlist $(PLACED_NETLIST) --out $@
 
 # Equivalence of the synthesized and placed netlists with the RTL
 equiv-synth: $(SYNTH_NETLIST)
 	$(call run-equivalence,$(SYNTH_NETLIST),equiv_synth)
 
-equiv-placed: $(SYNTH_NETLIST) $(PLACED_NETLIST)
+equiv-placed: $(SYNTH_NETLIST) $(PLACED_MOVED_NETLIST)
 	$(if $(PLACED_NETLIST),,$(error PLACED_NETLIST is not set by the layout flow))
-	$(call run-equivalence,$(PLACED_NETLIST),equiv_placed)
+	$(call run-equivalence,$(PLACED_MOVED_NETLIST),equiv_placed)
 
 # Equivalence of the final netlist with the RTL
 .PHONY: equiv-final

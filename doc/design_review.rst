@@ -565,3 +565,41 @@ against the budgets. runs/, Release 1.3 base, gives each point's runs.
      - The merge landing ``c9c426a``: ``signoff run --only lock,design,bench``
        3 of 3 checks, bench 15 of 15 (latency 33 cycles, demap 1,024, no
        frame lost); CI 14 of 14 steps in 9 min 38 s.
+
+Read resets
+-----------
+
+Every register that one clock domain reads from the other was checked
+against R9 after release 1.3. The cases came from each reset asserted alone
+between clock edges while the registers hold values other than their reset
+values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9.1
+     - ``fetch_hold`` and ``fetch_word`` reset from the core synchronizer's
+       output, although axi_clk reads them as the table's commit hold and
+       every entry's clock gate enable. An rst_n that falls between clk
+       edges while an ENTRY_W1 commit is held can answer the write without
+       committing it, or pulse an entry's gated clock and load it in part.
+       CONTROL resets from the AXI synchronizer's output, although the
+       header decoder compares against it on clk, so an axi_rst_n between
+       axi_clk edges can show the decision a value that is neither the old
+       one nor 0x0400.
+     - serious
+     - The three registers reset from their domain's read reset, the
+       flip-flop after the synchronizer, like the other crossing registers.
+       The layout takes the change as pin moves on the routed database of
+       release 1.3 (runs/, Read resets).
+     - ``make reset-edges`` (in CI): each reset dropped alone, 3.3 to
+       15.8 ns after an edge, in four cases, with 409 crossing registers
+       watched; no change away from a rising edge of the register's own
+       clock. ``BAD=1`` runs the RTL before the fix and fails on
+       ``fetch_hold``, ``fetch_word`` and ``hdr_min``.

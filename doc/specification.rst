@@ -488,7 +488,9 @@ Each reset enters through a ``reset_sync``, asserts asynchronously and
 releases on the second edge of its own clock. Registers that the other
 domain reads take their reset from one more flip-flop after the
 synchronizer, so each change that the other domain sees lands on a clock
-edge. The reset effects, minimum lengths and the first edge that takes a
+edge. On clk these are the fetch flags, the counters, LAST_REPORT and the
+factor mirror, and on axi_clk CONTROL, the counter request, the table
+entries and their fetched copy. The reset effects, minimum lengths and the first edge that takes a
 symbol are in the interface specification.
 
 The modes are ``func`` (scan_en and test_mode low) and ``shift`` (both high).
@@ -937,7 +939,7 @@ Using a spare
 ~~~~~~~~~~~~~
 
 A metal-only change picks the nearest spare of the type it needs from the
-spare list (views/1.3/acm_backend_spares.csv: name, cell, x, y and cluster,
+spare list (views/1.3.1/acm_backend_spares.csv: name, cell, x, y and cluster,
 x and y at the cell's lower-left corner in um). It takes the spare's inputs
 off the tie nets and wires them, and its output, in the routing layers
 alone. A spare flop keeps its clock. It takes its reset from the nearest
@@ -1003,6 +1005,31 @@ field measurement without the cluster whose loss opens the largest hole
 copy with eleven faults planted in eight clusters and both share limits cut
 to 1% (``BAD=faults``). ``make signoff`` runs both.
 
+Pin moves
+---------
+
+A change that only moves register pins from one signal to another, such as
+the read resets that followed release 1.3, is made on the routed database
+with no new synthesis or placement. eco/read_resets/moves.csv lists each
+pin with a reference pin that carries its new signal. Synthesis reads the
+sources from before the change (with eco/read_resets/before.patch applied),
+which gives release 1.3's netlist and layout exactly, and
+eco/apply_moves.py moves the pins in the synthesized netlist
+(build/synth/acm_backend_moved.v, the netlist of record) and in the placed
+one. The equivalence checks prove both against the sources.
+
+The layout stage 7_moves (flow/pin_moves.tcl) follows the last repair pass.
+The new signal is a buffered tree after repair, so each pin joins the net of
+that tree whose driver stands nearest, and a buffer that the moves leave
+without a load is taken out. The changed nets are routed globally. Where one
+is then over the slew or capacitance limit, its moved pins that stand
+farther from the driver than half the farthest get a buffer half way, which
+drives them alone, and a changed net without moved pins has its driver
+sized up, for at most three rounds. The new and resized cells are legalized
+alone, and only the changed nets are routed again. The stage fails on a pin
+that is already on its new signal and on a net still over a limit after
+three rounds.
+
 Functional ECO
 --------------
 
@@ -1067,7 +1094,7 @@ finds empty, and a rule runs again when a setting that it reads changes.
      -
 
 For an ECO on this tree's layout, ``ECO_START_CONFIG`` is
-signoff/acm_backend.toml. The base netlist is then build/synth/acm_backend.v
+signoff/acm_backend.toml. The base netlist is then build/synth/acm_backend_moved.v
 and the start database build/pnr/final.odb, which make builds on the way. An
 ECO on an earlier release's layout, or on another ECO's, names that
 configuration, whose ``files.synth`` is, for an ECO, its reference netlist.

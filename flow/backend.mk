@@ -87,11 +87,12 @@ MACRO_GDS := $(SRAM_DIR)/gds/$(BANK_MACRO).gds
 LAYER_MAP := $(PLATFORM_DIR)/sky130hd.lyt
 PYTHON_EXE ?= python3
 
-.PHONY: cts route eco finish gds views
+.PHONY: cts route eco moves finish gds views
 
 cts: $(PNR_DIR)/6_cts.odb
 route: $(PNR_DIR)/7_route.odb
 eco: $(PNR_DIR)/7_eco4.odb
+moves: $(PNR_DIR)/7_moves.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
@@ -105,20 +106,27 @@ $(PNR_DIR)/7_route.odb: flow/route.tcl flow/backend_common.tcl $(PNR_DIR)/6_cts.
 # Four passes of repair on the routed wires, each in a session of its own
 # A net that a pass splits can leave its driver's new wire over the limit,
 # which the next pass mends.
-$(PNR_DIR)/7_eco1.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_route.odb
+$(PNR_DIR)/7_eco1.odb: flow/eco.tcl flow/routed_common.tcl flow/backend_common.tcl $(PNR_DIR)/7_route.odb
 	$(call pnr_stage,7_eco1,eco,ECO_PASS=1)
 
-$(PNR_DIR)/7_eco2.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco1.odb
+$(PNR_DIR)/7_eco2.odb: flow/eco.tcl flow/routed_common.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco1.odb
 	$(call pnr_stage,7_eco2,eco,ECO_PASS=2)
 
-$(PNR_DIR)/7_eco3.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco2.odb
+$(PNR_DIR)/7_eco3.odb: flow/eco.tcl flow/routed_common.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco2.odb
 	$(call pnr_stage,7_eco3,eco,ECO_PASS=3)
 
-$(PNR_DIR)/7_eco4.odb: flow/eco.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco3.odb
+$(PNR_DIR)/7_eco4.odb: flow/eco.tcl flow/routed_common.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco3.odb
 	$(call pnr_stage,7_eco4,eco,ECO_PASS=4)
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: flow/finish.tcl flow/backend_common.tcl \
+# Pin moves of the read resets on the routed wires
+# A moved pin far from its new tree gets a buffer of its own.
+export MOVES_BUFFER = sky130_fd_sc_hd__buf_8
+$(PNR_DIR)/7_moves.odb: flow/pin_moves.tcl flow/routed_common.tcl flow/backend_common.tcl $(PIN_MOVES) \
   $(PNR_DIR)/7_eco4.odb
+	$(call pnr_stage,7_moves,pin_moves,PIN_MOVES=$(PIN_MOVES))
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: flow/finish.tcl flow/backend_common.tcl \
+  $(PNR_DIR)/7_moves.odb
 	$(call pnr_stage,8_finish,finish)
 
 # Merge the cells' and banks' layouts into the routed design
@@ -222,7 +230,7 @@ $(VIEW_DIR)/SHA256SUMS: $(addprefix $(VIEW_DIR)/,$(SUMMED_VIEWS))
 COMMITTED_VIEWS := acm_backend.lef $(foreach corner,slow typical fast,acm_backend_$(corner).lib) \
   acm_backend_func.sdc acm_backend_shift.sdc acm_backend_pins.csv acm_backend_spares.csv SHA256SUMS
 
-COMMIT_DIR := views/1.3
+COMMIT_DIR := views/1.3.1
 
 .PHONY: views-commit
 views-commit: views

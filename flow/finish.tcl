@@ -1,7 +1,7 @@
 # Fill and final database
 
 source [file join [file dirname [info script]] backend_common.tcl]
-read_db $::env(RESULTS_DIR)/7_eco4.odb
+read_db $::env(RESULTS_DIR)/7_moves.odb
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 

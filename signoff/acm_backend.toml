@@ -6,7 +6,7 @@ patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/synth/acm_backend.v"
+synth = "build/synth/acm_backend_moved.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
@@ -74,39 +74,39 @@ output_ns = [0.0, 10.0]
 # make views-commit copies these from the build. The GDS, netlist and SPEF are
 # not committed, and SHA256SUMS holds their checksums in their place.
 [[rebuilt]]
-committed = "views/1.3/acm_backend.lef"
+committed = "views/1.3.1/acm_backend.lef"
 built = "build/pnr/views/acm_backend.lef"
 
 [[rebuilt]]
-committed = "views/1.3/acm_backend_slow.lib"
+committed = "views/1.3.1/acm_backend_slow.lib"
 built = "build/pnr/views/acm_backend_slow.lib"
 
 [[rebuilt]]
-committed = "views/1.3/acm_backend_typical.lib"
+committed = "views/1.3.1/acm_backend_typical.lib"
 built = "build/pnr/views/acm_backend_typical.lib"
 
 [[rebuilt]]
-committed = "views/1.3/acm_backend_fast.lib"
+committed = "views/1.3.1/acm_backend_fast.lib"
 built = "build/pnr/views/acm_backend_fast.lib"
 
 [[rebuilt]]
-committed = "views/1.3/acm_backend_func.sdc"
+committed = "views/1.3.1/acm_backend_func.sdc"
 built = "build/pnr/views/acm_backend_func.sdc"
 
 [[rebuilt]]
-committed = "views/1.3/acm_backend_shift.sdc"
+committed = "views/1.3.1/acm_backend_shift.sdc"
 built = "build/pnr/views/acm_backend_shift.sdc"
 
 [[rebuilt]]
-committed = "views/1.3/acm_backend_pins.csv"
+committed = "views/1.3.1/acm_backend_pins.csv"
 built = "build/pnr/views/acm_backend_pins.csv"
 
 [[rebuilt]]
-committed = "views/1.3/acm_backend_spares.csv"
+committed = "views/1.3.1/acm_backend_spares.csv"
 built = "build/pnr/views/acm_backend_spares.csv"
 
 [[rebuilt]]
-committed = "views/1.3/SHA256SUMS"
+committed = "views/1.3.1/SHA256SUMS"
 built = "build/pnr/views/SHA256SUMS"
 
 # Frame buffer banks
