@@ -596,8 +596,8 @@ values.
      - serious
      - The three registers reset from their domain's read reset, the
        flip-flop after the synchronizer, like the other crossing registers.
-       The layout takes the change as pin moves on the routed database of
-       release 1.3 (runs/, Read resets).
+       The layout takes the change as a metal-only change on release
+       1.3's final design, with three spare buffers (runs/, Read resets).
      - ``make reset-edges`` (in CI): each reset dropped alone, 3.3 to
        15.8 ns after an edge, in four cases, with 409 crossing registers
        watched; no change away from a rising edge of the register's own

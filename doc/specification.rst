@@ -996,6 +996,11 @@ any breach of these rules:
        design's cells being every standard cell other than taps, fill and
        decap
 
+A spare that a change has taken (build/pnr/spares_used.txt) is held to its
+cell, place and ``dont_touch`` alone. The coverage counts it as laid, and
+the report gives each type's largest distance without the spares taken as
+well.
+
 Each check is seen to fail on a bad input. ``make spare-scan-bad-inputs``,
 which CI runs, passes only if the floorplan check and the scan shift run
 fail on a placed copy with a spare flop stitched into a chain and on one
@@ -1009,26 +1014,31 @@ Pin moves
 ---------
 
 A change that only moves register pins from one signal to another, such as
-the read resets that followed release 1.3, is made on the routed database
-with no new synthesis or placement. eco/read_resets/moves.csv lists each
-pin with a reference pin that carries its new signal. Synthesis reads the
-sources from before the change (with eco/read_resets/before.patch applied),
-which gives release 1.3's netlist and layout exactly, and
-eco/apply_moves.py moves the pins in the synthesized netlist
-(build/synth/acm_backend_moved.v, the netlist of record) and in the placed
-one. The equivalence checks prove both against the sources.
+the read resets that followed release 1.3, is made as a metal-only change on
+the final design. eco/read_resets/moves.csv lists each pin with a reference
+pin that carries its new signal. Synthesis reads the sources from before the
+change (with eco/read_resets/before.patch applied), which gives release
+1.3's netlist and final design exactly (8_finish), and eco/apply_moves.py
+moves the pins in the synthesized netlist (build/synth/acm_backend_moved.v,
+the netlist of record) and in the placed one. The equivalence checks prove
+both against the sources.
 
-The layout stage 7_moves (flow/pin_moves.tcl) follows the last repair pass.
-The new signal is a buffered tree after repair, so each pin joins the net of
-that tree whose driver stands nearest, and a buffer that the moves leave
-without a load is taken out. The changed nets are routed globally. Where one
-is then over the slew or capacitance limit, its moved pins that stand
-farther from the driver than half the farthest get a buffer half way, which
-drives them alone, and a changed net without moved pins has its driver
-sized up, for at most three rounds. The new and resized cells are legalized
-alone, and only the changed nets are routed again. The stage fails on a pin
-that is already on its new signal and on a net still over a limit after
-three rounds.
+The stage 8_moves (flow/pin_moves.tcl) adds, removes, moves and resizes no
+cell, and fails if one has changed. The new signal is a buffered tree after
+repair, so each pin joins the net of that tree whose driver stands nearest.
+A buffer of the old tree that fed only moved pins stays, driving nothing.
+The changed nets are routed globally. Where one is then over the slew or
+capacitance limit, the loads that the change added to it and that stand
+farther from the driver than half the farthest move behind a spare buffer:
+the free ``buf_4`` spare whose longer leg, driver to spare or spare to the
+loads' centre, is shortest. Its input leaves the cluster's tie. This repeats
+for at most three rounds, and then only the changed nets are routed again,
+with the fill in place. The stage writes the spares that it took to
+build/pnr/spares_used.txt. The spare checks wire those apart, the field's
+coverage counts them as laid and reports it without them as well, and the
+spare list leaves them out. The sign-off's frozen check compares the result
+with 8_finish: the same cells in the same places, fill included, the same
+clock tree, ports, pins and outline.
 
 Functional ECO
 --------------

@@ -87,12 +87,11 @@ MACRO_GDS := $(SRAM_DIR)/gds/$(BANK_MACRO).gds
 LAYER_MAP := $(PLATFORM_DIR)/sky130hd.lyt
 PYTHON_EXE ?= python3
 
-.PHONY: cts route eco moves finish gds views
+.PHONY: cts route eco finish gds views
 
 cts: $(PNR_DIR)/6_cts.odb
 route: $(PNR_DIR)/7_route.odb
 eco: $(PNR_DIR)/7_eco4.odb
-moves: $(PNR_DIR)/7_moves.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
@@ -118,16 +117,13 @@ $(PNR_DIR)/7_eco3.odb: flow/eco.tcl flow/routed_common.tcl flow/backend_common.t
 $(PNR_DIR)/7_eco4.odb: flow/eco.tcl flow/routed_common.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco3.odb
 	$(call pnr_stage,7_eco4,eco,ECO_PASS=4)
 
-# Pin moves of the read resets on the routed wires
-# A moved pin far from its new tree gets a buffer of its own.
-export MOVES_BUFFER = sky130_fd_sc_hd__buf_8
-$(PNR_DIR)/7_moves.odb: flow/pin_moves.tcl flow/routed_common.tcl flow/backend_common.tcl $(PIN_MOVES) \
-  $(PNR_DIR)/7_eco4.odb
-	$(call pnr_stage,7_moves,pin_moves,PIN_MOVES=$(PIN_MOVES))
-
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: flow/finish.tcl flow/backend_common.tcl \
-  $(PNR_DIR)/7_moves.odb
+$(PNR_DIR)/8_finish.odb $(PNR_DIR)/8_finish.def &: flow/finish.tcl flow/backend_common.tcl $(PNR_DIR)/7_eco4.odb
 	$(call pnr_stage,8_finish,finish)
+
+# Pin moves of the read resets, a metal-only change on the final design
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/spares_used.txt &: flow/pin_moves.tcl \
+  flow/routed_common.tcl flow/backend_common.tcl $(PIN_MOVES) $(PNR_DIR)/8_finish.odb
+	$(call pnr_stage,8_moves,pin_moves,PIN_MOVES=$(PIN_MOVES))
 
 # Merge the cells' and banks' layouts into the routed design
 $(PNR_DIR)/final.gds: scripts/merge_gds.py $(PNR_DIR)/final.def

@@ -71,8 +71,9 @@ proc repair_design_scan_free {args} {
 
 # Count the spare cells and fail on a lost, moved-off or retied member
 # The spare stage records how many clusters it made. Every member must still
-# stand on its own cluster's tie nets, and each flop on a clock net.
-proc check_spares {stage} {
+# stand on its own cluster's tie nets, and each flop on a clock net. The
+# spares that a change has taken, which it names, are wired elsewhere.
+proc check_spares {stage {used {}}} {
   set block [ord::get_db_block]
   set recorded [odb::dbIntProperty_find $block spare_clusters]
   if {$recorded eq "NULL"} {
@@ -103,7 +104,7 @@ proc check_spares {stage} {
         incr flops
         continue
       }
-      if {![string match ${prefix}_low [$net getName]] && ![string match ${prefix}_high [$net getName]]} {
+      if {$name ni $used && ![string match ${prefix}_low [$net getName]] && ![string match ${prefix}_high [$net getName]]} {
         error "$stage: $name/$pin is on [$net getName], not its cluster's tie"
       }
     }
@@ -117,5 +118,9 @@ proc check_spares {stage} {
   if {[dict size $clusters] != $count} {
     error "$stage: [dict size $clusters] spare clusters, not the $count placed"
   }
-  puts "$stage: $count spare clusters complete, $flops spare flops on their clocks"
+  set line "$stage: $count spare clusters complete, $flops spare flops on their clocks"
+  if {[llength $used] > 0} {
+    append line ", [llength $used] spares taken by a change"
+  }
+  puts $line
 }

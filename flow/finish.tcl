@@ -1,7 +1,7 @@
 # Fill and final database
 
 source [file join [file dirname [info script]] backend_common.tcl]
-read_db $::env(RESULTS_DIR)/7_moves.odb
+read_db $::env(RESULTS_DIR)/7_eco4.odb
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
@@ -55,20 +55,8 @@ dict for {kind count} $counts {
 close $report
 report_design_area
 
-# Write the database, the DEF and the netlists
-# The plain netlist leaves out the cells that have no logic, and the one
-# with supply pins keeps every cell for comparison with the layout.
+# Write the database and the DEF
+# This is release 1.3's final design, the start of the pin moves.
 check_spares finish
-write_db $::env(RESULTS_DIR)/final.odb
-write_def $::env(RESULTS_DIR)/final.def
-set physical_cells {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    if {[string match *__fill_* $name] || [string match *__decap_* $name] || [string match *__tap* $name]} {
-      lappend physical_cells $name
-    }
-  }
-}
-write_verilog -remove_cells $physical_cells $::env(RESULTS_DIR)/final.v
-write_verilog -include_pwr_gnd $::env(RESULTS_DIR)/final_pg.v
+write_db $::env(RESULTS_DIR)/8_finish.odb
+write_def $::env(RESULTS_DIR)/8_finish.def

@@ -1,31 +1,32 @@
-# Pin moves on the routed design
+# Pin moves on the final design
 #
-# Each listed register pin leaves its net for the signal of a reference pin.
-# That signal is a buffered tree after repair, and every net of the tree
-# carries it, so the pin joins the net whose driver stands nearest. Where the
-# new wire leaves a net over the slew or capacitance limit, a buffer half way
-# between the driver and the moved pins drives them alone. Only the nets that
-# lost or gained a pin, and those of new buffers, are routed again.
+# A metal-only change: no cell is added, removed, moved or resized. Each
+# listed register pin leaves its net for the signal of a reference pin. That
+# signal is a buffered tree after repair, and every net of the tree carries
+# it, so the pin joins the net whose driver stands nearest. Where the new
+# loads leave a net over the slew or capacitance limit, those that stand
+# farther from its driver than half the farthest move behind the free spare
+# buffer that splits the wire most evenly. Only the changed nets are routed
+# again, and the fill stays.
 
 source [file join [file dirname [info script]] backend_common.tcl]
 source [file join [file dirname [info script]] routed_common.tcl]
 set pass moves
-set output 7_moves
-load_stage $::env(RESULTS_DIR)/7_eco4.odb 1
+set output 8_moves
+load_stage $::env(RESULTS_DIR)/8_finish.odb 1
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 file delete $reports/$output.rpt
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set controls [get_ports {scan_en test_mode}]
 set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
 
-# Time the extracted wires of the last repair pass
-read_spef -corner slow $::env(RESULTS_DIR)/7_eco4_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/7_eco4_fast.spef
-report_corner_slack "moves: routed" $reports/$output.rpt
-set violators_before [llength [limit_violators]]
-write_line "moves: $violators_before pins over the slew or capacitance limit before the moves"
+# Note every cell and where it stands
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
 
 # Read the moves
 set moves {}
@@ -58,6 +59,10 @@ proc find_iterm {name pin} {
   return $iterm
 }
 
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -83,34 +88,39 @@ proc tree_root {net} {
 }
 
 # Every net of the buffer tree below a net
+# Spare buffers stand outside the tree, so a spare that a move has taken is
+# not climbed into.
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-      lappend nets {*}[tree_nets [[[$iterm getInst] findITerm X] getNet]]
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst] && ![string match spare_* [$inst getName]]} {
+      lappend nets {*}[tree_nets [[$inst findITerm X] getNet]]
     }
   }
   return $nets
 }
 
-# Note where every cell stands and what it is
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+# Wire a pin to another net and note both nets
+proc move_iterm {iterm net} {
+  set old [$iterm getNet]
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+  dict set ::touched [$old getName] $old
+  dict set ::touched [$net getName] $net
+  dict lappend ::added [$net getName] $iterm
 }
 
-# Take out the decap and fill that the route stage put in the rows
-foreach inst [$block getInsts] {
-  if {[string match DECAP_* [$inst getName]] || [string match *__fill_* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-  }
-}
 global_route -start_incremental
 
 # Move each pin onto the nearest net of its signal's tree
 set touched [dict create]
+set added [dict create]
 set moved_pins {}
-set moved_on [dict create]
 foreach move $moves {
   lassign $move name pin signal_name signal_pin
   set iterm [find_iterm $name $pin]
@@ -133,50 +143,52 @@ foreach move $moves {
       set best_distance $distance
     }
   }
-  $iterm disconnect
-  $iterm connect $best
-  dict set touched [$old getName] $old
-  dict set touched [$best getName] $best
+  move_iterm $iterm $best
   lappend moved_pins "$name/$pin"
-  dict lappend moved_on [$best getName] "$name/$pin"
   write_line [format "moves: %s/%s from %s to %s, driver %.1f um away" $name $pin [$old getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    [expr {$best_distance / $unit}]]
 }
 
-# Take out the buffers that the moves left without a load
-# A branch of the old tree that fed only moved pins drives nothing now.
-set removed 0
-set dead [dict values $touched]
-while {[llength $dead] > 0} {
-  set net [lindex $dead 0]
-  set dead [lrange $dead 1 end]
-  if {[$net isSpecial] || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0} {
-    continue
-  }
+# Name the buffers that the moves left without a load
+# A branch of the old tree that fed only moved pins drives nothing now. It
+# stays, since the change adds and removes no cell.
+dict for {net_name net} $touched {
   set driver [net_driver $net]
-  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-    continue
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && $driver ne "NULL"} {
+    write_line "moves: [[$driver getInst] getName] drives nothing after the moves and stays"
   }
-  set inst [$driver getInst]
-  set input [[$inst findITerm A] getNet]
-  write_line "moves: [$inst getName] drives nothing after the moves and is taken out"
-  odb::dbInst_destroy $inst
-  dict unset touched [$net getName]
-  odb::dbNet_destroy $net
-  dict set touched [$input getName] $input
-  lappend dead $input
-  incr removed
+}
+
+# The free spare buffer that splits a wire most evenly
+# It is the one whose longer leg, from the driver to the spare or from the
+# spare to the loads' centre, is shortest.
+proc balanced_spare {dx dy cx cy} {
+  set best NULL
+  foreach inst [$::block getInsts] {
+    if {![regexp {^spare_\d+_\d+_buf\d$} [$inst getName]] || [dict exists $::used [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leg [expr {max(abs($sx - $dx) + abs($sy - $dy), abs($sx - $cx) + abs($sy - $cy))}]
+    if {$best eq "NULL" || $leg < $best_leg} {
+      set best $inst
+      set best_leg $leg
+    }
+  }
+  if {$best eq "NULL"} {
+    error "moves: no spare buffer left"
+  }
+  return $best
 }
 
 # Route the changed nets globally and mend their limits
-# Each round routes the changed nets globally and reads their limits. The
-# moved pins of a net over a limit that stand farther from its driver than
-# half the farthest get a buffer half way, which drives them alone. The
-# driver of any other changed net over a limit takes its next size. New and
-# resized cells are legalized alone.
-set unit [expr {double([$block getDbUnitsPerMicron])}]
-set buffered 0
-set sized 0
+# Each round routes the changed nets globally and reads their limits. On a
+# net over a limit, the loads that the change added and that stand farther
+# from the driver than half the farthest move behind a spare buffer, which
+# takes its input off its cluster's tie, for at most three rounds.
+set used [dict create]
 for {set round 1} {1} {incr round} {
   dict for {net_name net} $touched {
     set wire [$net getWire]
@@ -202,92 +214,101 @@ for {set round 1} {1} {incr round} {
   }
 
   global_route -start_incremental
-  set changed {}
   dict for {net_name net} $over_nets {
-    set driver [net_driver $net]
-    if {![dict exists $moved_on $net_name]} {
-      set bigger [next_size [[[$driver getInst] getMaster] getName]]
-      if {$bigger eq ""} {
-        error "moves: $net_name is over a limit and its driver has no larger size"
-      }
-      replace_cell [[$driver getInst] getName] $bigger
-      lappend changed [$driver getInst]
-      write_line "moves: [[$driver getInst] getName] sized to $bigger for $net_name"
-      incr sized
-      continue
+    if {![dict exists $added $net_name]} {
+      error "moves: $net_name is over a limit with no load that the change added"
     }
-    lassign [$driver getAvgXY] found dx dy
+    lassign [[net_driver $net] getAvgXY] found dx dy
     set far 0
-    set spots {}
-    foreach pin [dict get $moved_on $net_name] {
-      lassign [[find_iterm {*}[split $pin /]] getAvgXY] found x y
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      set far [expr {max($far, $distance)}]
-      lappend spots [list $pin $x $y $distance]
+    foreach iterm [dict get $added $net_name] {
+      lassign [$iterm getAvgXY] found x y
+      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
     }
-    set pins {}
+    set loads {}
     set xs {}
     set ys {}
-    foreach spot $spots {
-      lassign $spot pin x y distance
-      if {$distance >= $far / 2.0} {
-        lappend pins $pin
+    foreach iterm [dict get $added $net_name] {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) >= $far / 2.0} {
+        lappend loads $iterm
         lappend xs $x
         lappend ys $y
       }
     }
-    set cx [expr {($dx + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $unit}]
-    set cy [expr {($dy + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $unit}]
-    set name moves_buffer_$buffered
-    insert_buffer -buffer_cell $::env(MOVES_BUFFER) -load_pins [get_pins [lmap pin $pins {string map {[ \\[ ] \\]} $pin}]] \
-      -location [list $cx $cy] -buffer_name $name -net_name moves_net_$buffered
-    foreach inst [$block getInsts] {
-      if {[string match ${name}* [$inst getName]]} {
-        lappend changed $inst
+    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set spare [balanced_spare $dx $dy $cx $cy]
+    dict set used [$spare getName] 1
+    set spare_net [odb::dbNet_create $block moves_net_[dict size $used]]
+    $spare setDoNotTouch 0
+    [$spare findITerm X] connect $spare_net
+    $spare setDoNotTouch 1
+    dict set touched [$spare_net getName] $spare_net
+    set kept {}
+    foreach iterm [dict get $added $net_name] {
+      if {$iterm ni $loads} {
+        lappend kept $iterm
       }
     }
-    dict unset moved_on $net_name
-    write_line [format "moves: %s at (%.1f, %.1f) um drives %d moved pins of %s" $name $cx $cy [llength $pins] $net_name]
-    incr buffered
-  }
-
-  # Legalize the new and resized cells alone
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+    dict set added $net_name $kept
+    foreach iterm $loads {
+      move_iterm $iterm $spare_net
     }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
+    move_iterm [$spare findITerm A] $net
+    lassign [$spare getLocation] sx sy
+    write_line [format "moves: spare %s at (%.1f, %.1f) um, between the driver and (%.1f, %.1f), drives %d loads of %s" \
+      [$spare getName] [expr {$sx / $unit}] [expr {$sy / $unit}] [expr {$cx / $unit}] [expr {$cy / $unit}] \
+      [llength $loads] $net_name]
   }
 }
-write_line "moves: [llength $moved_pins] pins moved, $removed buffers taken out, $buffered added, $sized sized,\
+write_line "moves: [llength $moved_pins] pins moved, [dict size $used] spare buffers taken,\
   [dict size $touched] nets to route again"
 
-# Fill again and route the changed nets
-filler_placement -prefix DECAP_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
-connect_supplies
+# Route the changed nets
 set start [clock seconds]
 detailed_route -output_drc $reports/${output}_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_time_limit $::env(DETAILED_ROUTE_TIME_LIMIT) -verbose 1
 set route_time [expr {[clock seconds] - $start}]
 
-check_spares moves
-write_db $::env(RESULTS_DIR)/$output.odb
-write_def $::env(RESULTS_DIR)/$output.def
+# Check that no cell was added, removed, moved or resized
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
+  }
+}
+incr changed [expr {[dict size $before] - [llength [$block getInsts]]}]
+if {$changed != 0} {
+  error "moves: $changed cells were added, removed, moved or resized"
+}
+
+# Write the spares taken, the database and the netlists
+# The plain netlist leaves out the cells that have no logic, and the one
+# with supply pins keeps every cell for comparison with the layout.
+set spare_file [open $::env(RESULTS_DIR)/spares_used.txt w]
+puts $spare_file "# Generated by flow/pin_moves.tcl: the spare cells that the pin moves have taken"
+foreach name [lsort [dict keys $used]] {
+  puts $spare_file $name
+}
+close $spare_file
+check_spares moves [dict keys $used]
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[string match *__fill_* $name] || [string match *__decap_* $name] || [string match *__tap* $name]} {
+      lappend physical_cells $name
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $::env(RESULTS_DIR)/final.v
+write_verilog -include_pwr_gnd $::env(RESULTS_DIR)/final_pg.v
+
+# Extract and time the result
 extract_and_time "moves: extracted"
 write_line "moves: [llength [limit_violators]] pins over the slew or capacitance limit at the end"
 

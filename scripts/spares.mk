@@ -15,6 +15,7 @@ SPARE_AREA_SHARE_MAX := 2
 #   connections, cells and clocks of eight clusters, with both share limits cut
 #   to 1%, under the field's share.
 SPARE_FIELD_ODB ?= $(PNR_DIR)/final.odb
+SPARE_USED ?= $(PNR_DIR)/spares_used.txt
 SPARE_FIELD_FAULTS := $(SPARE_BAD_DIR)/final_faults.odb
 SPARE_FIELD_INPUT := $(if $(filter faults,$(BAD)),$(SPARE_FIELD_FAULTS),$(SPARE_FIELD_ODB))
 SPARE_FIELD_DROP := $(if $(filter spare_%,$(BAD)),$(BAD),$(if $(filter-out faults,$(BAD)),auto))
@@ -23,10 +24,10 @@ SPARE_FIELD_LIST := $(if $(BAD),,$(PNR_DIR)/views/acm_backend_spares.csv)
 SPARE_FIELD_SHARES := $(if $(filter faults,$(BAD)),1 1,$(SPARE_CELL_SHARE_MAX) $(SPARE_AREA_SHARE_MAX))
 
 .PHONY: spare-field
-spare-field: scripts/spare_field.tcl $(SPARE_FIELD_INPUT)
+spare-field: scripts/spare_field.tcl $(SPARE_FIELD_INPUT) $(SPARE_USED)
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR) $(PNR_DIR)/views
 	@echo "layout: spare field"
-	SPARE_FIELD_ODB=$(SPARE_FIELD_INPUT) SPARE_FIELD_REPORT=$(SPARE_FIELD_REPORT) \
+	SPARE_FIELD_ODB=$(SPARE_FIELD_INPUT) SPARE_FIELD_REPORT=$(SPARE_FIELD_REPORT) SPARE_USED=$(SPARE_USED) \
 	  SPARE_FIELD_LIST=$(SPARE_FIELD_LIST) SPARE_DROP=$(SPARE_FIELD_DROP) \
 	  SPARE_DISTANCE_MAX=$(SPARE_DISTANCE_MAX) SPARE_CELL_SHARE_MAX=$(word 1,$(SPARE_FIELD_SHARES)) \
 	  SPARE_AREA_SHARE_MAX=$(word 2,$(SPARE_FIELD_SHARES)) \

@@ -10,6 +10,11 @@ synth = "build/synth/acm_backend_moved.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# The read resets are a metal-only change on release 1.3's final design
+[frozen]
+start = "build/pnr/8_finish.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+
 # Modes, main first
 [[mode]]
 name = "func"
