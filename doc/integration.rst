@@ -413,6 +413,26 @@ than a select ahead of a single register would. The first LLR leaves at
 cycle 33, within the 44 that the requirements allow, so 11 cycles of margin
 remain.
 
+Read resets
+-----------
+
+The read resets are a metal-only change on release 1.3's layout. Every cell,
+the fill and the clock trees stand as in release 1.3, and the sign-off's
+frozen check holds them. 18 register pins move from the reset synchronizers'
+outputs to the read resets (``fetch_hold``, ``fetch_word`` and the 16 bits
+of CONTROL), and three spare ``buf_4`` cells now buffer some of those pins,
+so 20 nets are routed again. The views are in views/1.3.1/. The LEF, the
+pins and the pin order file are release 1.3's, and no value of the Liberty
+models moved by more than 5 ps (4.5 ps at ss, 2.8 ps at tt, 1.6 ps at ff).
+The func SDC names another register as the reference of some port budgets,
+with the same budgets. The spare list leaves out the three spares taken
+(``spare_2_9_buf1``, ``spare_3_5_buf1`` and ``spare_5_6_buf1``), so 1,537
+spares remain.
+
+For software, CONTROL now takes its reset value on the first axi_clk edge
+after axi_rst_n falls, and a core reset no longer clears the table's commit
+hold between edges (the interface specification, Resets).
+
 Release 1.3
 -----------
 

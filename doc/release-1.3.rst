@@ -73,14 +73,13 @@ What changed from release 1.2.1
        clean
    * - sign-off
      - both PASS
-     - record run SIGNOFF PASS, 30 checks, rebuilt 9 of 9; release run not
-       made yet
+     - record run SIGNOFF PASS, 30 checks, rebuilt 9 of 9; release run on
+       ``617bde9`` (tag ``v1.3``) SIGNOFF PASS at the release bars, 31
+       checks, record 18 of 18
 
 Open items
 ----------
 
-* The release run on a clean clone of the release commit has not been made,
-  and the tag ``v1.3`` is not set.
 * clk's mean arrival at ss misses 3.2 ns (3.381 ns), and power misses
   149.4 mW (150.35 mW) by about the spare flops' clock power (runs/, Release
   1.3 base).
@@ -88,7 +87,23 @@ Open items
   against 15.731 mW), the crossings' balance (now missed at every corner,
   with at least +0.308 ns of hold on those paths at ff) and the placed
   estimate's gap check.
-* A metal-only change on this base needs an ECO stage that reconnects
-  spares; eco/'s stage places new cells.
+* A metal-only change on this base needs a stage that reconnects spares.
+  The pin move stage, which came after the release, does so for buffers
+  on moved pins alone; a change that needs new logic from spare gates has
+  no stage yet.
 * The exact clk edge of a deduction is checked by its effects, and the rtl
   check rests 974 of 45,522 points on random cycles.
+
+Faults found after the release
+------------------------------
+
+* ``fetch_hold``, ``fetch_word`` and CONTROL reset straight from their
+  synchronizers, though the other clock domain reads them, so a reset
+  between clock edges could lose a held table commit, load an entry in part
+  or show the header decision a value that is neither the old one nor
+  0x0400 (the design review, R9.1). The read resets fix it as a metal-only
+  change on this layout, with views in views/1.3.1.
+* The interface specification stated three register behaviours wrongly (the
+  write response of table writes, the counter write-back across a core
+  reset, the core registers at the start of a core reset) and left nine
+  out. It now states them as release 1.3 behaves.

@@ -291,6 +291,39 @@ the last row.
      - 15 (34 tracks)
      - 0 router, 0 DRC with density
      - 1,035,458
+   * - read resets, new layout of the changed RTL (:doc:`read_resets`)
+     - working tree
+     - final, repaired in four passes
+     - -0.483 (flow, ss)
+     - -4.029
+     - +0.180 at ff
+     - n/a
+     - n/a
+     - 0 router
+     - n/a
+   * - read resets, new layout with the window start and CORDIC bounded
+       in synthesis (:doc:`read_resets`)
+     - working tree
+     - sign-off slack and clocks
+     - +0.638 (sign-off, ss); port skew 0.633 ns failed
+     - 0.000
+     - +0.169 at ff
+     - n/a
+     - n/a
+     - 0 router
+     - n/a
+   * - read resets, metal-only change on release 1.3's final design, three
+       spare buffers, record sign-off (:doc:`read_resets`,
+       :doc:`signoff_excerpts`)
+     - ``1e74bd9``
+     - sign-off
+     - +0.805 (sign-off, ss)
+     - 0.000
+     - +0.177 at ff
+     - n/a (no global route of the whole design)
+     - n/a
+     - 0 router, 0 DRC with density
+     - 1,035,458, no cell added
 
 The ECO rows' area column gives the patch's own cells; the ECO starts from
 release 1.1's final database and runs no global route of the whole design.

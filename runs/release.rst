@@ -1,6 +1,35 @@
 Release run
 ===========
 
+Release 1.3
+-----------
+
+The release run of release 1.3 was ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean clone of commit ``617bde9``, beside the
+project's checkout, with an empty build folder, in 44 minutes 0 seconds. It
+rebuilt synthesis, the layout and the views from the committed files, ran
+the sign-off command at the release bars and then the project's own checks.
+make exited with success.
+
+* ``acm_backend`` ended SIGNOFF PASS at the release bars with 31 checks
+  passing and none failing (frozen, levels and faults not applicable); its
+  lock check passed 3 of 3 and its record check 18 of 18 against the
+  record run on ``6635c3e``. Rebuilt 9 of 9: the views in views/1.3/ and
+  SHA256SUMS equal the ones just built. Setup +0.805 ns at ss, hold
+  +0.177 ns at ff, power 150.35 mW, as recorded. The rtl check rested 603
+  of 45,522 compare points on its random cycles (974 in the record run).
+* The own checks passed: the scan shift (16 chains, 14,974 flops, the 220
+  spare flops off the chains), the final netlist's proof against the RTL
+  (EQUIVALENT), the four-state check on the synthesized netlist, the
+  floorplan check, the view check (largest difference 7 ps at ss), the
+  spare field and its six bad inputs (each failed as it must), the spare
+  flops' clock power (1.082 mW) and the pin comparison (PASS).
+
+A first release run on the same commit, from a clone under /var/cache, ended
+SIGNOFF PASS with 30 checks and the same figures, but its lock check was
+not applicable, since the lock is looked for beside the checkout. The run
+above replaces it.
+
 Release 1.2.1
 -------------
 

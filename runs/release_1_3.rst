@@ -285,4 +285,4 @@ route after the trees has 2,965 tracks over, the tightest at the channel's
 south edge (966 to 994 um, 442 to 469 um), and the detailed router closes
 with no marker. The clock power against release 1.0's 15.731 mW and the
 crossings' balance are missed and stay listed. The release run on a clean
-clone was not made in this round.
+clone is recorded in :doc:`release` (Release 1.3).

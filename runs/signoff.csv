@@ -5,16 +5,16 @@ acm_backend,bench_latency_cycles,33
 acm_backend,cell_area_um2,1.03546e+06
 acm_backend,core_area_um2,3.61933e+06
 acm_backend,die_area_um2,3.70191e+06
-acm_backend,excepted_endpoints,2200
+acm_backend,excepted_endpoints,2204
 acm_backend,exceptions,8
 acm_backend,hold_slack_ns,0.177467
 acm_backend,max_delays_ns,12.5
 acm_backend,period_ns,12.5
 acm_backend,power_mw,150.35
-acm_backend,setup_slack_ns,0.804814
+acm_backend,setup_slack_ns,0.804816
 acm_backend,synth_cells,70810
-acm_backend,timed_endpoints,67930
-acm_backend,wire_length_um,4.93782e+06
+acm_backend,timed_endpoints,67932
+acm_backend,wire_length_um,4.9396e+06
 acm_backend_eco,bench_demap_cycles,1024
 acm_backend_eco,bench_frames_lost,0
 acm_backend_eco,bench_latency_cycles,33

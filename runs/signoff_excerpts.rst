@@ -1,6 +1,54 @@
 Sign-off excerpts
 =================
 
+Read resets
+-----------
+
+Record run of ``acm_backend`` on ``1e74bd9``: ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record``, which rebuilt synthesis, release 1.3's layout, the
+read resets' pin moves and the views from the committed files, ran
+``signoff run signoff/acm_backend.toml --record`` at 8 threads and then the
+own checks, 39 minutes 31 seconds in all. SIGNOFF PASS, 31 checks, and
+runs/signoff.csv re-recorded::
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 14 s
+   PASS  structure    7 of 7 items passed, 62 s
+   PASS  electrical   19 of 19 items passed, 175 s
+   PASS  slack        45 of 45 items passed, 181 s
+   PASS  equiv        6 of 6 items passed, 192 s
+   PASS  crossings    4 of 4 items passed, 194 s
+   PASS  clocks       16 of 16 items passed, 297 s
+   PASS  frozen       7 of 7 items passed, 392 s
+   PASS  gatesim      22 of 22 items passed, 466 s
+   PASS  routing      6 of 6 items passed, 540 s
+   PASS  mutants      2 of 2 items passed, 797 s
+   PASS  lvs          10 of 10 items passed, 1012 s
+   PASS  drc          3 of 3 items passed, 1618 s
+   PASS  rtl          7 of 7 items passed, 1887 s
+           note: not a full proof: 603 of 45522 compare points rest on 20000 random cycles
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS acm_backend: 31 passed; not applicable: levels, faults, record
+
+   cells_added 0   cells_removed 0   cells_resized 0   cells_moved 0   nets_rerouted 20
+   setup_slack_ns 0.80482   hold_slack_ns 0.17747   clock_slew_ps 146.822
+   clock_arrival_clk_func_ss_100C_1v60_ns 3.3805   port_skew_ns 0.1512
+   power_mw 150.35   clock_power_mw 17.1421   ir_drop_pct 0.2417
+
+   moves: 18 pins moved, 3 spare buffers taken, 20 nets to route again
+   moves: detailed routes took 1 s and left 0 markers
+   SCAN SHIFT PASS: 16 chains, 14974 flops, 1177 cycles, 220 spare flops off the chains
+   Verdict: EQUIVALENT (exit 0)                                 (make equiv-final)
+   XCHECK PASS: 13 control outputs known in 464 checked cycles  (synthesized netlist)
+   check_floorplan: pass
+   check_views: slow corner, 510 slacks compared, 40 untimed on both sides, largest difference -0.007 ns
+   spare_field: pass
+   spares: make spare-field BAD=faults failed as it must        (and the five other bad inputs)
+   spare_clock_power: spare flops' clock power 1.082 mW
+   compare_pins: PASS, pins, shapes, layers, order and die equal the reference
+
 Release 1.3
 -----------
 
