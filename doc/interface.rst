@@ -361,9 +361,8 @@ Resets
      - the table data, the core domain
 
 Both resets assert asynchronously. CONTROL and the entries' valid bits take
-their reset values on the first axi_clk edge after axi_rst_n falls, and the
-counters, LAST_REPORT and FACTOR on the first clk edge after rst_n falls, so
-the other domain never sees them change between edges. While rst_n is low, symbols are dropped,
+their reset values on the first axi_clk edge after axi_rst_n falls, so the
+core never sees them change between edges. While rst_n is low, symbols are dropped,
 and the LLR and status outputs stay low. A frame that is being demapped when
 rst_n falls is cut off, and its remaining LLRs never appear. While axi_rst_n
 is low, awready, wready, arready, bvalid and rvalid are low. A reset of one
