@@ -336,7 +336,7 @@ clears them and the write would subtract from the new count.
      - accepted and answered, with no effect on the counters (from the
        fifth edge the deduction acts)
 
-The deduction acts on the second clk edge after the edge at which the
+The deduction acts on the first clk edge after the edge at which the
 handshake completes, one clk edge before bvalid rises, and the count never
 changes between clk edges. The specification gives the timing edge by edge.
 

@@ -616,7 +616,8 @@ Software reads the three frame counters to measure the link over an
 interval, and restarts a counter by writing to it. A write subtracts the
 written bits 15:0 from that counter, modulo 2^16. Software that writes back
 the value it has just read starts a new interval and keeps every event that
-came after its read. A plain clear would lose the events between the read
+came after its read, when no core reset comes between the read and the
+write-back. A plain clear would lose the events between the read
 and the clear, at full rate a frame in about one interval in 14 with a 1 us
 gap (design review, Release 1.2 counter write-back).
 
