@@ -281,9 +281,10 @@ check-views: scripts/check_views_flat.tcl scripts/check_views.tcl tests/views/vi
 	exit $$status
 
 # Sign-off
-# Every result and view is made again from the committed files, then the sign-off
-# command and the project's own checks run. Each runs even if one before it
-# failed, and the target fails if any did.
+# Every result and view, the netlist of record (SYNTH_NETLIST) among them, is made
+# again from the committed files, then the sign-off command and the project's own
+# checks run. Each runs even if one before it failed, and the target fails if any
+# did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
@@ -291,7 +292,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-base
 signoff: signoff-base
 signoff-base:
-	$(MAKE) -B $(PNR_DIR)/final.gds
+	$(MAKE) -B $(PNR_DIR)/final.gds $(SYNTH_NETLIST)
 	$(MAKE) views
 	status=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)" \
