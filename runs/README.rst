@@ -315,7 +315,7 @@ the last row.
    * - read resets, metal-only change on release 1.3's final design, three
        spare buffers, record sign-off (:doc:`read_resets`,
        :doc:`signoff_excerpts`)
-     - ``1e74bd9``
+     - ``1e74bd9``; record sign-off on a clean clone of ``477898d``
      - sign-off
      - +0.805 (sign-off, ss)
      - 0.000

@@ -128,10 +128,11 @@ The spare field measurement was seen to fail on a bad list of taken spares
 Sign-off
 --------
 
-The record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on
-``1e74bd9``, rebuilt synthesis, release 1.3's layout, the pin moves and the
-views from the committed files in 39 minutes 31 seconds and ended SIGNOFF
-PASS with 31 checks (:doc:`signoff_excerpts`, Read resets). Against
+The record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a
+clean clone of ``477898d`` with an empty build folder, rebuilt synthesis,
+the netlist of record, release 1.3's layout, the pin moves and the views
+from the committed files in 93 minutes 42 seconds, beside a CI run, and
+ended SIGNOFF PASS with 31 checks (:doc:`signoff_excerpts`, Read resets). Against
 release 1.3's release run on ``617bde9``:
 
 .. list-table::
@@ -161,11 +162,11 @@ release 1.3's release run on ``617bde9``:
      - 150.35 mW, 17.142 mW, 0.242%
    * - rtl points on random cycles
      - 603 of 45,522
-     - 603 of 45,522
+     - 974 of 45,522
 
 The sign-off times two more endpoints and counts four more under an
 exception than in release 1.3; which ones was not traced. CI (19 steps)
-passed on a clean clone of ``1e74bd9`` in 12 minutes 19 seconds, beside the
+passed on a clean clone of ``477898d`` in 20 minutes 23 seconds, beside the
 record run.
 
 What was not done: a new layout of the changed RTL (above); a run that

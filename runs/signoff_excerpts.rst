@@ -4,30 +4,35 @@ Sign-off excerpts
 Read resets
 -----------
 
-Record run of ``acm_backend`` on ``1e74bd9``: ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record``, which rebuilt synthesis, release 1.3's layout, the
-read resets' pin moves and the views from the committed files, ran
-``signoff run signoff/acm_backend.toml --record`` at 8 threads and then the
-own checks, 39 minutes 31 seconds in all. SIGNOFF PASS, 31 checks, and
-runs/signoff.csv re-recorded::
+Record run of ``acm_backend`` on a clean clone of ``477898d`` with an empty
+build folder: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, which
+rebuilt synthesis, the netlist of record (build/synth/acm_backend_moved.v),
+release 1.3's layout, the read resets' pin moves and the views from the
+committed files, ran ``signoff run signoff/acm_backend.toml --record`` at 8
+threads and then the own checks, 93 minutes 42 seconds in all, beside a CI
+run. SIGNOFF PASS, 31 checks, and runs/signoff.csv re-recorded with no
+figure changed::
 
-   PASS  rebuilt      9 of 9 items passed, 1 s
-   PASS  lock         3 of 3 items passed, 1 s
-   PASS  bench        15 of 15 items passed, 14 s
-   PASS  structure    7 of 7 items passed, 62 s
-   PASS  electrical   19 of 19 items passed, 175 s
-   PASS  slack        45 of 45 items passed, 181 s
-   PASS  equiv        6 of 6 items passed, 192 s
-   PASS  crossings    4 of 4 items passed, 194 s
-   PASS  clocks       16 of 16 items passed, 297 s
-   PASS  frozen       7 of 7 items passed, 392 s
-   PASS  gatesim      22 of 22 items passed, 466 s
-   PASS  routing      6 of 6 items passed, 540 s
-   PASS  mutants      2 of 2 items passed, 797 s
-   PASS  lvs          10 of 10 items passed, 1012 s
-   PASS  drc          3 of 3 items passed, 1618 s
-   PASS  rtl          7 of 7 items passed, 1887 s
-           note: not a full proof: 603 of 45522 compare points rest on 20000 random cycles
+   apply_moves: 18 pins moved, build/synth/acm_backend_moved.v written
+   PASS  rebuilt      9 of 9 items passed, 3 s
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  bench        15 of 15 items passed, 24 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 127 s
+   PASS  equiv        6 of 6 items passed, 391 s
+   PASS  electrical   19 of 19 items passed, 425 s
+   PASS  slack        45 of 45 items passed, 437 s
+   PASS  clocks       16 of 16 items passed, 668 s
+   PASS  frozen       7 of 7 items passed, 734 s
+   PASS  gatesim      22 of 22 items passed, 825 s
+   PASS  routing      6 of 6 items passed, 966 s
+   PASS  power        4 of 4 items passed, 981 s
+   PASS  mutants      2 of 2 items passed, 1078 s
+   PASS  ir           2 of 2 items passed, 1186 s
+   PASS  lvs          10 of 10 items passed, 2118 s
+   PASS  drc          3 of 3 items passed, 3823 s
+   PASS  rtl          7 of 7 items passed, 4230 s
+           note: not a full proof: 974 of 45522 compare points rest on 20000 random cycles
    PASS  goals        7 of 7 items passed, 0 s
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS acm_backend: 31 passed; not applicable: levels, faults, record
@@ -38,7 +43,7 @@ runs/signoff.csv re-recorded::
    power_mw 150.35   clock_power_mw 17.1421   ir_drop_pct 0.2417
 
    moves: 18 pins moved, 3 spare buffers taken, 20 nets to route again
-   moves: detailed routes took 1 s and left 0 markers
+   moves: detailed routes took 3 s and left 0 markers
    SCAN SHIFT PASS: 16 chains, 14974 flops, 1177 cycles, 220 spare flops off the chains
    Verdict: EQUIVALENT (exit 0)                                 (make equiv-final)
    XCHECK PASS: 13 control outputs known in 464 checked cycles  (synthesized netlist)
